@@ -1,0 +1,167 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work, against the
+requirements and the plan alone. Concrete cases were worked through it step by
+step: the protocol and pipeline hazards, the directory's behaviour under
+resets, errors and mode changes, and the area, pin and density budgets of the
+floorplan. Only faults that could be shown with a failing case were kept.
+
+Every finding below was fixed in the plan, and no requirement was relaxed.
+Each fix is part of the specification, and each finding is covered by a model,
+a testbench run or a flow check. A later change to the architecture is
+reviewed in the same way and added to this table.
+
+Findings
+--------
+
+Severity is high where the failing case breaks coherence, loses a transfer,
+deadlocks or breaks a hand-off rule, and medium where it costs throughput or
+closure margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 6 30 19 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Two unique owners. Agents 3 and 7 send ReadUnique for line L (state S,
+       sharer 5) in one cycle. The state is written at lookup, so the
+       invalidation for agent 7 reaches agent 3 before agent 3's completion.
+       Agent 3 answers I and both agents are then granted U. ReadUnique from
+       agent 3 followed by a host SnpUnique fails the same way.
+     - high
+     - A line is busy from a request's lookup until its completion or host
+       response is accepted and every snooped agent has answered. Later
+       lookups of a busy line park in the PFT. The cluster must apply
+       completions and snoops in pin order.
+     - ``model/sdir_messages.m`` (an agent snooped with its own request
+       pending), ``+test=races``
+     - not yet run
+   * - 2
+     - A tagged head overtakes an older untagged lookup of the same line. Miss
+       M, then Evict R (compared before the PFT entry existed, so untagged),
+       then ReadShared R' (tagged). R' is appended in the cycle in which R
+       joins, the list becomes M, R', R, and the reading agent is left out of
+       the sharers. A head issued between an install's read and write fails
+       the same way.
+     - high
+     - A tagged head is appended only while no lookup of its bank is in the
+       lookup or result stage. Joins are recorded before appends of the same
+       cycle. Heads wait from an install's read until its first replay.
+     - ``model/sdir_pipeline.m``, ``+test=races``
+     - not yet run
+   * - 3
+     - Deadlock on a full PFT. Miss-heavy bank-spread traffic fills 32 lines in
+       about 16 cycles. Installs and replays were held back by the rule that
+       the PFT must have room, so nothing is ever freed. The same happens with
+       all 64 slots in use.
+     - high
+     - The room rule applies to head requests only. Installs and replays never
+       allocate and are exempt.
+     - ``model/sdir_pipeline.m`` (full PFT), ``+test=pft_full``
+     - not yet run
+   * - 4
+     - An install starves the replays. Five lines of one set miss. Four
+       install and pin ways 0 to 3 while they replay. The fifth install finds
+       no victim and, having priority over replays, blocks them forever.
+     - high
+     - An install is eligible only when its set has an unpinned way.
+       Otherwise replays go first and free ways.
+     - ``model/sdir_pipeline.m`` (set with every way pinned),
+       ``+test=pft_full``
+     - not yet run
+   * - 5
+     - A freed PFT entry is reused under a live tag. A request compared in the
+       cycle in which entry 7 is freed keeps tag 7. Entry 7 is allocated again
+       to line B, and the request is replayed against B in another bank.
+     - high
+     - A free also clears the tag in the arrival stage and in every queued
+       request. An append checks the entry's line against the request's.
+     - ``model/sdir_pipeline.m``, ``+test=races``, ``+test=pft_full``
+     - not yet run
+   * - 6
+     - Single-port resources are oversubscribed. Three slot writes and
+       a replay read meet in one cycle on two single-port macros. Four banks
+       miss in one cycle on one allocation compare. Two banks finish together
+       for one completion port.
+     - medium
+     - Each slot macro has a write queue and a port arbiter. Each bank checks a
+       miss against its own list of lines allocated since arrival. Each bank
+       has a 4-entry result queue, counted in the rule for issuing a head. The PFT takes one
+       missed request a cycle.
+     - ``model/sdir_pipeline.m``, ``+test=stalls``
+     - not yet run
+   * - 7
+     - The throughput ceiling equals the target. With every lookup updating, a
+       bank gives at most half a lookup a cycle, so random bank choice (about
+       1.6 lookups a cycle) or 5% misses (about 1.86) fall short of two. These
+       figures are estimates from the bank slot count.
+     - medium
+     - Bank-spread traffic is defined in the interface specification, and two
+       lookups a cycle are measured on it. Random and miss mixes are reported
+       beside it. An install applies its first waiting request, so a miss
+       costs three bank slots.
+     - ``+test=workload`` (``FIGURE lookups_per_cycle`` and the other mixes)
+     - not yet run
+   * - 8
+     - A directory reset alone loses or duplicates transfers. Stale AXI read
+       data for ID 0 is taken as a new fill for entry 0. The host holds 16
+       credits for an 8-flit queue. Ready is still 1 on the reset edge. A ring
+       access reaches registers that are in reset.
+     - high
+     - Ready, credit and valid outputs are gated by the reset pin. The host
+       link, the cluster ports and the memory controller are reset by
+       ``dir_rst_n`` with the block, and the testbench's port models follow
+       that rule. The ring node answers with an error while the directory is
+       in reset or initializing.
+     - ``+test=reset_dir`` (mid-traffic, access in the first cycle after),
+       ``+test=ring`` (ring access during the reset)
+     - not yet run
+   * - 9
+     - A directory reset alone wipes sharers and configuration. Agent 3 holds
+       line A. After the reset the walk clears A, ``DIR_BASE`` is back at its
+       reset value, and the next SnpUnique is answered with no snoop.
+     - high
+     - After a directory reset the directory is disabled and works in
+       broadcast, with no DRAM access, until software programs it and enables
+       filtering with the cluster's caches empty.
+     - ``+test=reset_dir`` (broadcast and the first access)
+     - not yet run
+   * - 10
+     - An uncorrectable ECC error was handled for host snoops only. A
+       double-bit error hits line A's way, and a ReadUnique from agent 5 then
+       invalidates only the listed sharers. The poisoned way can also be
+       spilled over another line's DRAM byte. Injecting one bit can never
+       produce a double error.
+     - high
+     - In broadcast, unique requests also invalidate all other agents. A
+       poisoned way is never a victim and never spilled. Recovery is a flush
+       and a commanded walk. Injection flips one or two bits.
+     - ``+test=ecc`` (single and double injection)
+     - not yet run
+   * - 11
+     - B0 breaks the pin rule for north and south. An A0 pin at x between 159.9
+       and 170.1 um is legal in A0 and must keep its place in B0, where the
+       west 90% of the edge ends at 159.9 um.
+     - high
+     - North and south pins stay within the west 84.6% (90% of 94%) of the A0
+       edges.
+     - ``scripts/check_floorplan.tcl`` on the A0 and B0 pins
+     - not yet run
+   * - 12
+     - The utilization figure hides the band density. With the channels
+       blocked, the band holds S at about 62% in A0 and 72% in B0 before clock
+       tree and repair add 8 to 24%.
+     - medium
+     - The channels are placeable under a partial blockage and hold each way
+       pair's SRAM-side logic. The small macros stand against the macro rows.
+       Band and channel densities are reported.
+     - ``scripts/check_floorplan.tcl``, with band and channel density
+       reported by the floorplan stage. B0 is judged at global placement.
+     - not yet run

@@ -1,0 +1,205 @@
+Integration notes
+=================
+
+Each accelerator cluster gets one ``sdir`` block between the host snoop link
+and the cluster's coherence ports, with an AXI4 master to the adjacent memory
+controller and a node on the register ring. The SoC places four copies. This
+document lists what a copy needs from its surroundings. The pin-level
+behaviour is given in the interface specification and is not repeated here.
+
+Clocks
+------
+
+``dir_clk`` is a quarter of the DDR5-7200 memory clock, 900 MHz, and also
+clocks the memory controller. The memory port is synchronous and has no clock
+crossing, so the controller's AXI registers must be clocked by the same
+divided clock and in phase with the block at the boundary. Skew between the
+two clock arrivals counts against the top level's share of the memory port
+budget.
+
+``ring_clk`` runs at 100 MHz and is asynchronous to ``dir_clk``. The crossing
+is inside the block.
+
+In scan shift both clock pins run at 100 MHz, with ``scan_en`` and
+``test_mode`` at 1. Both must be 0 in functional operation.
+
+Resets
+------
+
+``dir_rst_n`` must also reset the host link layer of this port, the cluster's
+port logic and the memory controller's AXI port, and be released for all of
+them together. A directory reset drops every credit, transaction and queued
+flit inside the block. A partner that kept its state would hold credits that
+the block no longer counts, or would return AXI responses for transactions
+that the block has forgotten. The agents' caches are not reset and keep their
+lines.
+
+``ring_rst_n`` resets the ring node only. It can be asserted alone without
+disturbing the directory or its registers.
+
+Both resets may be asserted asynchronously. Each is released inside the block
+through a synchronizer in its own domain.
+
+Memory
+------
+
+DRAM directory region
+~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps one byte for each 64-byte line at byte address
+``DIR_BASE + line``, where ``line`` is physical address bits 45 to 6. The
+region is therefore 1/64 of the physical range that the cluster can cache
+(16 GiB for a 1 TiB range). ``DIR_BASE`` is 64-byte aligned. The part of the
+region that covers lines the cluster can request must hold zeros before
+filtering is enabled for the first time. The region is used by this block
+only, so it must not be cached by any agent and must not be written by another
+master while filtering is enabled.
+
+AXI signals not driven
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block drives only the AXI4 signals listed in the interface specification.
+The others must be tied at the top level.
+
+============================  ===============================================
+Signal                        Tie
+============================  ===============================================
+``AxCACHE``                   a normal non-cacheable type, such as 0b0011
+                              (bufferable)
+``AxPROT``                    as the system's security rules give for the
+                              directory region
+``AxLOCK``                    0, because the block makes no exclusive access
+``AxQOS``                     as the system's QoS plan gives. Fills lie on the
+                              directory miss path
+``AxREGION``, ``AxUSER``      0, where the controller has them
+============================  ===============================================
+
+A fill is issued only after the write responses of older spills, and relies on
+a later read returning the written byte. A bufferable, non-cacheable write
+meets that rule, because a read of that type returns data from the final
+destination or from a write still on its way there. A cacheable type is
+allowed only where every read of the region from this port sees the same
+cache.
+
+Software bring-up
+-----------------
+
+The directory comes out of reset in broadcast mode. It is correct from the
+first cycle, but every host snoop goes to all 16 agents. Filtering is turned on
+over the register ring in this order:
+
+#. Zero the DRAM directory region.
+#. Write ``DIR_BASE_LO``, ``DIR_BASE_HI`` and ``NODE_ID``.
+#. Write ``CTRL`` with ``init`` set and ``enable`` clear.
+#. Read ``STATUS`` until ``init_done`` is 1. The walk takes 1,024 ``dir_clk``
+   cycles, about 1.14 us. During the walk every access to the node is
+   answered with ``error`` set and ``data`` 2, and must be repeated.
+#. Make sure the cluster's caches are empty. After a cold reset of the whole
+   cluster they are.
+#. Write ``CTRL`` with ``enable`` set, and read ``STATUS`` to see
+   ``broadcast`` at 0.
+
+Host responses carry ``NODE_ID`` as their source ID, and ``NODE_ID`` resets to
+0. The host side should not activate the snoop channel until ``NODE_ID`` has
+been written, or must accept responses with source ID 0 until then.
+
+After a directory reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A directory reset clears every register, including ``DIR_BASE`` and
+``NODE_ID``, and the agents keep their lines. Software flushes the cluster's
+caches and then repeats the bring-up from step 2. The DRAM region does not
+need to be zeroed again, because every byte in it still describes a superset
+of the agents that can hold its line.
+
+After an uncorrectable error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An uncorrectable ECC error sets ``STATUS.poisoned`` and puts the directory in
+broadcast mode, where it stays correct. Software recovers as follows:
+
+#. Read ``ERR_LOG``, ``ERR_LINE_LO``, ``ERR_LINE_HI`` and ``ECC_UE`` for the
+   record, then write 1 to ``ERR_LOG[0]`` to clear the log.
+#. Flush the cluster's caches.
+#. Write ``CTRL.init``, read ``STATUS`` until ``init_done`` is 1, and write
+   ``CTRL.enable``. The walk clears ``poisoned``.
+
+Correctable errors need no action. They are counted in ``ECC_CE``.
+
+Pins and outline
+----------------
+
+============================================  =====  =======================================
+Pins                                          Edge   Rule
+============================================  =====  =======================================
+``host_*``                                    west   on the band between the macro rows
+``acc*``                                      north  within the west 84.6% of the A0 edge
+``mem_*``, ``dir_clk``, ``dir_rst_n``         south  within the west 84.6% of the A0 edge
+``ring_*``, ``scan_*``, ``test_mode``         east   any position
+============================================  =====  =======================================
+
+The A0 outline is estimated at about 189 x 135 um, and is fixed at RTL freeze
+from the measured cell area.
+
+For B0 the neighbouring L2 slice takes a full-height strip of 6% of the width
+from the east side, so B0 is about 178 um wide. West, north and south pins keep
+their A0 coordinates and layers, and B0 is checked against A0 for them. East
+pins move with the new edge and keep their order along it. No macro lies in the
+strip, so the macro positions are the same in both revisions. The 84.6% rule
+(90% of 94%) keeps every north and south pin within the west 90% of the B0 edges
+as well as the A0 edges.
+
+Port timing budgets
+-------------------
+
+The budget is the external input and output delay, counted from the mean
+clock arrival at the block's port registers. It is the time that the top level
+may use between the partner's register and the block's pin.
+
+========  =====  ==========  ============  ===========
+Ports     Edge   Clock       Budget (ps)   Of period
+========  =====  ==========  ============  ===========
+``host``  west   dir_clk     722           65%
+``acc``   north  dir_clk     555           50%
+``mem``   south  dir_clk     444           40%
+``ring``  east   ring_clk    5,000         50%
+========  =====  ==========  ============  ===========
+
+The host mesh stop sits beyond the accelerator cluster, and its wires cross
+the top level without a register to save a cycle. The host port therefore
+takes 65% of the cycle outside the block, and the block keeps its host port
+flip-flops at the west edge. The memory controller is adjacent, so the memory
+port has the shortest budget. In scan shift every port has 5 ns.
+
+The budgets assume that each input is driven by a ``BUFx4_ASAP7_75t_L`` and
+that each output sees 5 fF. A heavier load must be buffered outside the block.
+
+Power
+-----
+
+The supply pins are straps on M9, with M8 below them, and signals use M1 to
+M7. Static IR drop inside the block is held to 2% of the supply on each rail,
+measured from the block's pins. The drop of the SoC grid adds to it, so the
+SoC budget must allow for the block's 2% or the two levels must agree a new
+share.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout, for A0 and for B0.
+
+=============  ===================================================  ============
+View           Content                                              Status
+=============  ===================================================  ============
+GDS            layout of the block                                  not built
+LEF            abstract with pins, obstructions and supply pins     not built
+Liberty        timing model of the ports at the sign-off corners    not built
+Netlist        Verilog gate-level netlist after scan insertion      not built
+SPEF           parasitics extracted from the routed database        not built
+SDC            constraints of the ``func`` and ``shift`` modes      not built
+=============  ===================================================  ============
+
+None of the views is built yet at this stage. The outline, the pin
+coordinates, the port timing and the power are estimates until the first
+routed database exists, and every timing figure through the SRAM macros stays
+an estimate because the kit gives only a typical view of them.
