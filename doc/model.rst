@@ -1,0 +1,271 @@
+Protocol models
+===============
+
+The directory protocol and the bank pipeline are checked with Rumur before
+their RTL is written. Two Murphi models stand in ``model/``.
+``sdir_messages.m`` holds the messages between the agents, the host, the
+directory and DRAM, with every lookup, install and replay as one atomic step.
+``sdir_pipeline.m`` holds one bank cycle by cycle, with the stalls and bypasses
+that the plan states and the changes listed under Decisions below. Both are
+kept at the smallest size at which requests collide on a line and on a way.
+
+Both models are run by ``model/run.sh`` (``make model``). It translates each model with
+``rumur --threads 4 --deadlock-detection stuck``, compiles the C with
+``gcc -O2 -mcx16`` and runs it with a limit of 300 s, all in
+``build/model/``. It prints the states, rules fired and seconds of each model,
+and exits non-zero when a model reports an error, ends without a verdict, runs
+out of time or a tool is missing. Model files given as arguments are checked
+instead of the two defaults.
+
+Message model
+-------------
+
+Two agents, the host and the directory exchange the messages of the interface
+specification: the agents' requests (ReadShared, ReadUnique, CleanUnique,
+Evict, WriteBack), completions, filtered snoops and their responses, host
+snoops (SnpShared, SnpUnique) and host responses. The directory has the bank
+queue, one set of one way for two lines, the tracker, the pending-fill table
+(PFT), the spill queue and the DRAM directory. A fill reads DRAM once its
+spill fence has cleared, and spills are written in queue order, since they
+share one AXI ID.
+
+Each agent keeps its line in state I, SC, SD, UC or UD, drops a line when it
+sends Evict (clean) or WriteBack (dirty), and can write a UC line, which makes
+it UD. Completions and filtered snoops for an agent enter one queue in the
+order in which they are accepted at the pins, and the agent applies them in
+that order, as the port rule requires. An agent answers a snoop as soon as it
+reaches the head of that queue.
+
+=========================  =====  ===========================================
+Item                       Size   Note
+=========================  =====  ===========================================
+agents                     2      agent 0 on ``acc0``, agent 1 on ``acc1``
+lines                      2      one set of one way
+requests in flight         2      one per agent and one host snoop at most
+bank queue                 2      host snoops and requests in acceptance order
+PFT                        2      entries, with 2 slots shared between them
+tracker                    2      entries
+completion and snoop queue 2      for each agent
+spill queue                2      victims
+=========================  =====  ===========================================
+
+A message that its receiver does not expect stops the check: a completion
+for a line without a request, a snoop response to a tracker entry that does
+not wait for it, a host response without a snoop, a replay or install that
+finds the wrong entry. The properties are listed below.
+
+=============================  ===============================================
+Property                       Holds when
+=============================  ===============================================
+one unique owner               an agent in UC or UD is the only agent that
+                               holds the line
+one dirty copy                 at most one agent holds the line in SD or UD
+sharers cover holders          every agent that holds the line, or has a
+                               grant for it in its queue, is in the
+                               directory's set (on chip, in the spill queue or
+                               in DRAM), unless an invalidating snoop to it is
+                               still open
+unique entry names its owner   a UC or UD holder sees state U unless a
+                               transaction on the line is open
+clean way matches DRAM         an entry not marked as differing from DRAM
+                               equals the DRAM byte or the queued spill
+set state agrees               state I exactly when the set is empty
+snoop reaches every holder     an invalidating transaction names every holder
+                               other than the requester as a target
+host response                  after SnpUnique no agent holds the line, after
+                               SnpShared no agent holds it unique
+acceptance order               transactions on a line start in the order in
+                               which the bank queue accepted them
+no overlap                     no transaction starts while the line is in the
+                               tracker
+every transaction finishes     from every state, a state with no request,
+                               snoop, spill, PFT or tracker entry is reachable
+=============================  ===============================================
+
+Pipeline model
+--------------
+
+The pipeline model is one bank in ``dir_clk`` cycles. One rule firing is one
+cycle, and every register is computed from the state at the start of the
+cycle. The bank holds the arrival stage with its compare against the PFT
+lines, the in-order bank queue with tags, the arbiter (write-back, install,
+replay, head), the lookup stage with the write-back register bypass and the
+busy check, the result stage with tracker allocation, the result queue, the
+tracker, the PFT with its appends, joins, parks, installs, replays and frees,
+the spill queue with the fence, and DRAM. Installs and every other SRAM write
+go through the write-back register.
+
+Requests come from the host (SnpUnique) and the two agents (ReadShared,
+ReadUnique, Evict), at most one a cycle. In each cycle the environment can do
+one more of these: take the head of the result queue, finish one tracker entry
+whose result has left the queue, return the write response of the oldest spill,
+or return one fill. Finishing a tracker entry applies its snoops and its grant
+to the agents in one step. The snoop ordering inside a transaction is left to
+the message model.
+
+=========================  =====  ===========================================
+Item                       Size   Note
+=========================  =====  ===========================================
+lines                      2      one set of one way, so every install of one
+                                  line has the other as victim
+sources                    3      host, ``acc0``, ``acc1``
+requests in flight         2      one per source
+bank queue                 1      plus the arrival stage
+result queue               2      entries
+PFT                        2      entries, with 2 slots
+tracker                    2      entries
+spill queue                1      victim, so an install can wait for it
+=========================  =====  ===========================================
+
+The pipeline model checks one unique owner, sharers cover holders (with the
+set taken from the write-back register when it is pending), clean way matches
+DRAM, acceptance order, no overlap (a line is never in the tracker and the
+result stage at once, and no transaction starts on a line in either) and that
+every request finishes. It also stops on a replay that misses or finds its
+line busy, on a tag that names an entry of another line, on an append to an
+entry freed in the same cycle, on an install whose victim has become pinned,
+and on an overflow of the tracker or result queue at the result stage, which
+the issue rule must prevent.
+
+Results
+-------
+
+Measured with ``model/run.sh`` (Rumur v2025.02.02, 4 threads). Most of each
+run is the check that every request finishes.
+
+==================  ==========  ===========  =======
+Model               States      Rules fired  Seconds
+==================  ==========  ===========  =======
+``sdir_messages``   1,951,519   5,851,556    116
+``sdir_pipeline``   630,077     2,068,198    221
+==================  ==========  ===========  =======
+
+Both report no error.
+
+Left out
+--------
+
+Neither model has broadcast mode, ECC errors and poisoned ways, resets, link
+credits and activation, the register ring or reserved opcodes. DRAM holds the
+exact state and set, because with two agents the coarse group format of the
+interface specification is exact. Agents never drop a line silently, and
+ReadUnique is sent only from I (an upgrade uses CleanUnique).
+
+The pipeline model leaves out three requests in flight. With three, the
+exploration of 3.8 million states ends without an error after about 250 s, but
+the check that every request finishes does not end within five minutes, so the
+model keeps two. The counterexamples below that need three requests were found
+with three. It also leaves out the other banks, more than one arrival in a
+cycle (the host, ``acc0``, ``acc1`` order within a cycle), bank queues deeper
+than one, the write queues and port arbiter of the two slot macros, SnpShared,
+CleanUnique and WriteBack, and the throughput.
+
+Decisions
+---------
+
+These points are left open by the plan and were decided in the models. The
+RTL must follow them.
+
+#. An entry is written once, at the lookup of its transaction. An agent that
+   answers I to a sharing snoop stays in the set until its own Evict or
+   WriteBack, or an invalidating transaction, removes it. The set stays a
+   superset of the holders, but a later filtered snoop can name an agent that
+   answered I before.
+#. Every lookup, the head's, a replay's and an install's, needs a free tracker
+   entry and a free result queue entry for itself and for every lookup in the
+   lookup and result stages. A head lookup also needs a free PFT line and a
+   free slot on the same count. Installs and replays are not held by the PFT
+   rule.
+#. A PFT entry replays its next slot only when its line is not in the tracker,
+   the lookup stage or the result stage, so one replay of an entry is in flight
+   at a time and a replay never finds its line busy.
+#. A way is pinned by a tracker entry, by the transaction in the result stage,
+   and by a PFT entry that is replaying or is parked on a busy line of that
+   way.
+#. An install is issued only while no lookup of its set is in the lookup stage,
+   because its victim is chosen in the next cycle from the pins of that cycle.
+#. A head lookup that hits and finds a PFT entry of its line allocated since
+   its arrival compare joins that entry, as a miss does. The bank's short list
+   of lines allocated since arrival is checked on hits too.
+#. A tagged head is not appended in a cycle in which its entry issues a replay.
+   The replay may be the last one and free the entry, which clears the tag, so
+   the head is then looked up and parks behind the replay.
+#. Installs write through the write-back register, so that register always
+   holds the newest value of its way and the bypass needs no age check.
+#. A way in state I is a free victim, but it is still spilled when it differs
+   from DRAM, so that DRAM never keeps a holder that the chip has removed.
+#. The snoop targets of a ReadShared are the owner only when the entry is U.
+   A sharing snoop leaves a dirty owner in SD without passing data, and an
+   invalidating snoop passes the dirty data in its response.
+#. A CleanUnique is granted U even when its agent lost the line to a snoop
+   while the request was pending.
+
+Counterexamples
+---------------
+
+Each counterexample below was found by one of the models with the plan's rule
+as written and is closed by the decision named. Each one is a testbench case.
+Line A and line B map to the same bank and set. In the full design, with four
+ways, the other three ways of the set must be pinned by open transactions so
+that the install of one line has the other as its only victim.
+
+``parked_entry_evicted`` (message model, decision 4)
+   #. The host sends SnpUnique to B (not on chip). B misses, is filled
+      (``mem_ar``, ``mem_r``) and installed with the snoop applied. The host
+      holds back its response credit (``host_txrsp_lcrdv`` low), so B stays
+      busy.
+   #. Agent 0 sends ReadShared to B on ``acc0_req``. It hits the busy line and
+      parks in a new PFT entry.
+   #. The host grants a credit, the SnpResp for B is sent and B is no longer
+      busy.
+   #. Agent 1 sends ReadShared to A on ``acc1_req``. A misses and is filled,
+      and, before agent 0's request replays, A's install takes B's way, since
+      the plan pins only replaying entries.
+   #. The replay of agent 0's ReadShared finds no entry for B.
+
+   Expected: agent 0 gets its completion (S) for B on ``acc0_cpl``, and the
+   install of A waits until that replay is issued.
+
+``back_to_back_installs`` (pipeline model, decision 5)
+   #. The host sends SnpUnique to B, and B misses.
+   #. Agent 0 sends ReadShared to A on ``acc0_req``, and A misses.
+   #. Agent 1 sends ReadShared to B on ``acc1_req``. It is tagged with B's PFT
+      entry and appended.
+   #. Memory returns B's fill and, one cycle later, A's fill on ``mem_r``.
+   #. B's install reads the set. In the next cycle the way still looks free of
+      pins, and A's install reads the set too. One cycle later A's install must
+      choose a victim, but the only way now holds B, pinned by the host snoop
+      in the result stage and by B's replaying entry.
+
+   Expected: A's install is issued only after B's install has written and
+   B's replays no longer pin the way. The host gets its response for B,
+   agent 1 gets S for B and agent 0 gets S for A.
+
+``append_to_freed_entry`` (pipeline model, three requests, decision 7)
+   #. The host sends SnpUnique to B. B misses, is filled and installed with the
+      snoop applied, and its PFT entry is freed at the install. The host
+      response is held back.
+   #. Agent 0 sends ReadShared to B on ``acc0_req``. It is not tagged, hits the
+      busy line and parks in a new PFT entry E.
+   #. Agent 1 sends ReadShared to B on ``acc1_req``. It is tagged with E and
+      waits at the head of the bank queue behind the lookup of agent 0.
+   #. The host response is accepted. In the next cycle E issues its last
+      replay (agent 0) and is freed, and in the same cycle agent 1's request is
+      appended to E.
+
+   Expected: agent 1's request is not lost. It gets its completion (S) on
+   ``acc1_cpl`` after agent 0's completion.
+
+``hit_passes_parked_request`` (pipeline model, three requests, decision 6)
+   #. The host sends SnpUnique to B. B misses, is filled and installed with the
+      snoop applied, and its PFT entry is freed at the install.
+   #. Agent 0 sends ReadShared to B on ``acc0_req``. Its lookup hits the busy
+      line and allocates a PFT entry E to park.
+   #. Agent 1 sends ReadShared to B on ``acc1_req`` so that its arrival
+      compare falls in the cycle in which E is allocated. It is not tagged.
+   #. The host response is accepted, and B is no longer busy. Agent 1's lookup
+      hits B, finds no busy line and, since the plan lets only a miss join, is
+      served before agent 0's parked request.
+
+   Expected: agent 0's completion on ``acc0_cpl`` comes before agent 1's on
+   ``acc1_cpl``, because agent 0's request was accepted first.
