@@ -251,7 +251,7 @@ Bits      Meaning
 [1:0]     kind: 0 no holder, 1 one sharer, 2 one unique holder, 3 shared by groups
 [5:2]     kind 1 or 2: the agent ID. Kind 3: one bit for each group of four
           agents (bit 2 for agents 0 to 3, up to bit 5 for agents 12 to 15)
-[6]       0
+[6]       0, and a byte with bit 6 set is taken as a parity error
 [7]       even parity over bits 6 to 0
 ========  ======================================================================
 
@@ -347,8 +347,14 @@ and then sets ``init_done``. It runs after every directory reset and when
 ``CTRL.init`` is written with 1. Writing ``CTRL.init`` with 1 or ``CTRL.enable``
 with 0 clears ``init_done``, so filtering can only be enabled again after a new
 walk, because entries are not kept up to date in broadcast mode. No port
-accepts a transfer while a walk runs, and the ring node answers accesses with
-error code 2 meanwhile, so ``init_busy`` is seen as 1 only through that error.
+accepts a transfer while a walk runs: no snoop credit is granted, every ready
+is low, and the ring node answers accesses with error code 2, so
+``init_busy`` is seen as 1 only through that error. The snoop link may still
+become active during a walk. A snoop sent on a credit that was granted before
+a commanded walk began waits in the snoop queue and is looked up after the
+walk. An injection armed for a bank during a walk flips the chosen bits in all
+four words of the first set written, and a double injection that names one
+bit twice flips it once.
 
 The line address in ``ERR_LINE`` is that of the request that found the error,
 of the filled line for a DRAM parity or AXI read error, and of the spilled
@@ -406,7 +412,9 @@ Broadcast mode
 ~~~~~~~~~~~~~~
 
 While ``STATUS.broadcast`` is 1 the directory neither reads nor writes its
-SRAMs or DRAM and takes every line as shared by all 16 agents. A host snoop
+SRAMs or DRAM and takes every line as shared by all 16 agents. Spills and
+fills that were already queued when broadcast mode began are still carried out
+on the memory port, and no new one is made. A host snoop
 goes to all 16 agents. ReadShared sends SnpShared, and ReadUnique and
 CleanUnique send SnpUnique, to the other 15 agents. Evict and WriteBack are
 completed without a snoop. Completions carry ``broadcast``. Lines are still

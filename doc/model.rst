@@ -36,18 +36,18 @@ order in which they are accepted at the pins, and the agent applies them in
 that order, as the port rule requires. An agent answers a snoop as soon as it
 reaches the head of that queue.
 
-=========================  =====  ===========================================
-Item                       Size   Note
-=========================  =====  ===========================================
-agents                     2      agent 0 on ``acc0``, agent 1 on ``acc1``
-lines                      2      one set of one way
-requests in flight         2      one per agent and one host snoop at most
-bank queue                 2      host snoops and requests in acceptance order
-PFT                        2      entries, with 2 slots shared between them
-tracker                    2      entries
-completion and snoop queue 2      for each agent
-spill queue                2      victims
-=========================  =====  ===========================================
+==========================  =====  ===========================================
+Item                        Size   Note
+==========================  =====  ===========================================
+agents                      2      agent 0 on ``acc0``, agent 1 on ``acc1``
+lines                       2      one set of one way
+requests in flight          2      one per agent and one host snoop at most
+bank queue                  2      host snoops and requests in acceptance order
+PFT                         2      entries, with 2 slots shared between them
+tracker                     2      entries
+completion and snoop queue  2      for each agent
+spill queue                 2      victims
+==========================  =====  ===========================================
 
 A message that its receiver does not expect stops the check: a completion
 for a line without a request, a snoop response to a tracker entry that does
@@ -163,8 +163,9 @@ CleanUnique and WriteBack, and the throughput.
 Decisions
 ---------
 
-These points are left open by the plan and were decided in the models. The
-RTL must follow them.
+These points are left open by the plan and were decided in the models. Where
+the RTL settles one of them in another way, this is given under `Relation to
+the RTL`_.
 
 #. An entry is written once, at the lookup of its transaction. An agent that
    answers I to a sharing snoop stays in the set until its own Evict or
@@ -269,3 +270,107 @@ that the install of one line has the other as its only victim.
 
    Expected: agent 0's completion on ``acc0_cpl`` comes before agent 1's on
    ``acc1_cpl``, because agent 0's request was accepted first.
+
+Relation to the RTL
+-------------------
+
+The RTL was written after the models and settles some of their decisions in
+another way. The table gives, for each decision and counterexample, what the
+RTL does. Where it differs, the pin outcome that the counterexample expects
+still holds, but the order of internal steps does not, so the testbench cases
+check only the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Decision or counterexample
+     - RTL
+   * - 1, entry written once
+     - Differs. When an agent answers a sharing snoop with I, the tracker
+       issues a read-modify-write lookup of the entry's way that removes the
+       agent before the tracker entry frees, so the on-chip set is exact. The
+       models keep such an agent in the set, which is a sound
+       over-approximation: the agent holds nothing after its answer and can
+       get the line again only by its own request, which starts after the
+       correction has been written. The correction lookup itself is not in
+       either model.
+   * - 2, issue rule
+     - Follows, with the counts kept for each bank. Heads and replays need a
+       free result queue entry and a free tracker entry of the bank for
+       themselves and for every head or replay in the lookup and result
+       stages. Heads also need a PFT line, a slot and a place in the bank's
+       slot write queue on the same count of heads. Installs are replays, and
+       sharer corrections need no room.
+   * - 3, one replay in flight
+     - Follows in part. An entry has one replay in flight, and after a replay
+       succeeds the next slot waits until that replay's tracker entry frees.
+       The RTL does not rely on a replay never finding its line busy. A replay
+       keeps its slot until it succeeds, and one that finds its line busy,
+       missing or without an eligible victim parks again and runs later. The
+       models stop on such a replay, so these retry paths are not
+       model-checked.
+   * - 4, ways pinned by parked entries
+     - Differs. A way is pinned only by a tracker entry of the bank and by the
+       lookup in the result stage. Every transaction, including one that sends
+       no snoop, holds a tracker entry until it is finished. A PFT entry that
+       waits on a busy line pins nothing.
+   * - ``parked_entry_evicted``
+     - Settled by a second fetch. A's install may take B's way. The replay of
+       agent 0's ReadShared then misses, the entry requests B's fill again,
+       which passes the spill fence after B's spill has its write response,
+       and B is installed with agent 0's request applied. Agent 0 gets S for
+       B, but A's install does not wait for that replay.
+   * - 5, install and a lookup of its set
+     - Differs. The victim is chosen in the install's own lookup stage, from
+       the tracker entries of the bank and the lookup in the result stage, with
+       the write-back register bypass. No install is issued while another
+       install is in the lookup or result stage, or while the bank's one-entry
+       spill register is full.
+   * - ``back_to_back_installs``
+     - Settled by the install rule above. A's install is issued only after B's
+       install has left the result stage, and B's way is then pinned by the
+       host snoop's tracker entry. With one way, A's install finds no eligible
+       victim, keeps its slot and runs again after a tracker entry of the bank
+       frees. The host, agent 1 and agent 0 get the expected responses and
+       completions.
+   * - 6, a hit joins a new entry
+     - Follows in outcome, by another mechanism. No list of lines allocated
+       since arrival is kept. In the cycle an entry is allocated, every request
+       of its line in the arrival stage, the bank queue and the lookup stage
+       takes its tag, and a tagged lookup joins the entry whether it hits or
+       misses. A lookup of the same line as the request in the result stage
+       parks behind it.
+   * - ``hit_passes_parked_request``
+     - Settled by the tag update. Agent 1's arrival compare falls in the cycle
+       in which E is allocated, so the request takes E's tag and is appended
+       behind agent 0's request.
+   * - 7, no append while the entry replays
+     - Differs. An entry is freed only in the result stage of its last
+       successful replay, an append is made only while the bank's lookup and
+       result stages are empty, and a free clears the entry's tag everywhere
+       in the same cycle. An append and the free of its entry therefore never
+       fall in one cycle.
+   * - ``append_to_freed_entry``
+     - Settled by the append rule above. Agent 1's request is either appended
+       to E before the last replay, so E is not freed, or loses its tag when
+       E is freed and then finds B busy with agent 0's transaction and parks
+       behind it. Either way agent 1's completion follows agent 0's.
+   * - 8, installs through the write-back register
+     - Follows. Installs, sharer corrections and corrected ECC words are all
+       written through the write-back register.
+   * - 9, a way in state I
+     - Follows. An invalid way is chosen first as a victim, and it is spilled
+       when its dirty bit is set. Such a way also still matches its tag.
+   * - 10, ReadShared targets
+     - Follows. ReadShared snoops the owner only when the entry is U.
+   * - 11, CleanUnique grant
+     - Follows. CleanUnique is always granted U.
+   * - spill queue and fence
+     - Each bank holds its victim in a one-entry spill register from the
+       install's write until the spill queue takes it, and an install waits
+       only while that register is full. Fill requests leave the PFT a cycle
+       or more after the miss and are held while any bank has a victim between
+       its install and that acceptance. The spill and fill engine then passes
+       a fill only when every spill that it accepted before the request has
+       its write response. Together these give the fence of the models.

@@ -55,7 +55,9 @@ bypasses the reset synchronizers and holds the clock-domain handshake idle.
 Every register group with a load enable is clock gated through the clock gate
 wrapper (ICGx1, with its test enable on ``scan_en``). This covers the PFT
 entries, tracker entries, bank queue entries, skid buffers, the write-back
-registers and the ring registers.
+registers and the ring registers. At PFT_ENTRIES 32 the core holds 205 gates
+and the other units 62. Each PFT entry adds three gates in the core and one in
+the spill and fill engine, so at 24 entries the counts are 181 and 54.
 
 Clock tree
 ~~~~~~~~~~
@@ -86,57 +88,96 @@ Resets
 Each domain has an active-low reset, ``dir_rst_n`` and ``ring_rst_n``. A reset
 is asserted asynchronously and released through a reset synchronizer in its
 own domain. Flip-flops behind the synchronizer use synchronous reset, because
-the ASAP7 scan flip-flops have no asynchronous reset. Every ready, credit,
-valid and link output of a port is gated by its domain's reset pin directly,
-so nothing is offered or accepted from the moment a reset is asserted.
+the ASAP7 scan flip-flops have no asynchronous reset. Only the two stages of
+each reset synchronizer are reset asynchronously. Every ready, credit, valid
+and link output of a port is ANDed with its domain's synchronized reset, which
+falls together with the pin, so nothing is offered or accepted from the moment
+a reset is asserted.
 
 The configuration and status registers are in the ``dir_clk`` domain. A ring
 reset alone therefore never disturbs lookups. The ring node reaches the
-registers through a four-phase request and acknowledge handshake with two-flop
-synchronizers, which returns to idle whichever side is reset. While the
-directory domain is in reset or running its initialization walk, a
-synchronized flag makes the ring node answer accesses with an error.
+registers through a four-phase request and acknowledge handshake, which
+returns to idle whichever side is reset. There are three two-flop
+synchronizers: ``access_request`` into ``dir_clk``, and ``access_acknowledge``
+and ``directory_ready`` into ``ring_clk``. While the directory domain is in
+reset or running its initialization walk, ``directory_ready`` is low and the
+ring node answers accesses with an error. ``test_mode`` holds the handshake
+idle and bypasses both reset synchronizers.
 
 A directory reset loses every transaction in flight. The host link layer, the
 cluster's port logic and the memory controller's AXI port are reset with it,
-which is an integration rule. The directory then serves requests at once in
-broadcast mode. The agents keep their lines across a directory reset, so
-filtering is enabled again only after software has run the initialization walk
-with the cluster's caches empty. What each reset does at the pins is given in
-the interface specification.
+which is an integration rule. The core's ``init_busy`` flop resets to 1 and
+stays high for the 256 cycles of the initialization walk. Its inverse drives
+an ``accept_enable`` input of the host link, the three skid buffers and the
+spill and fill engine, which withholds snoop credits, the skid readies,
+``mem_bready`` and ``mem_rready`` while the walk runs. The directory then
+serves requests in broadcast mode. The agents keep their lines across a
+directory reset, so filtering is enabled again only after software has run the
+initialization walk with the cluster's caches empty. What each reset does at
+the pins is given in the interface specification.
 
 Units
 -----
 
-Cell counts are estimates for the scan-inserted netlist with PFT_ENTRIES at 32.
+The estimate was made for the scan-inserted netlist before the RTL existed. The measured
+total is the flat netlist of the first synthesis (ORFS, slow corner,
+PFT_ENTRIES 32). The unit figures beside it come from a separate mapping of
+``sdir_core`` alone with LVT cells at the same size, which totals about 57,300
+cells. The units outside the core were not mapped separately. The bank queues
+are part of ``sdir_bank`` and the crossbar is part of the arrival stage, so
+the estimates of the crossbar, the banks and the result queues are given as
+one row.
 
-======================  ==============================  =================================================  ==========
-Unit                    Modules                         Contents                                           Cells
-======================  ==============================  =================================================  ==========
-Host link               ``sdir_host_link``              CHI link activation, 8-flit snoop queue,                2,500
-                                                        credits, response flits
-Accelerator ingress     ``sdir_skid``, ``sdir_core``    skid buffers, request decode and checks                 1,500
-Arrival CAM             ``sdir_arrival``                40-bit compare of each of the three port heads          7,000
-                                                        against every PFT line, lines allocated since
-                                                        arrival for each bank
-Pending-fill table      ``sdir_pft``                    PFT_ENTRIES line entries in flops, 64 request           6,500
-                                                        slots in two SRAMs, slot write queues, replay
-Crossbar, bank queues   ``sdir_core``                   routing of up to three requests a cycle into            4,500
-                                                        four in-order queues of 4 entries
-Bank pipelines (4)      ``sdir_bank``, ``sdir_ecc_*``,  arbiter, SRAM interface, write-back register,          13,000
-                        ``sdir_output``                 ECC, compare, way select, busy check, merge,
-                                                        victim choice, result queues
-Response tracker        ``sdir_tracker``                16 entries, busy lines, snoop multicast,                5,000
-                                                        response merge
-Spill and fill          ``sdir_spill_fill``             256-victim spill queue, spill fence, AXI4               4,500
-                                                        master, DRAM byte packing
-Ring node, registers    ``sdir_ring_node``,             ring transport, handshake, registers, error             2,500
-                        ``sdir_regs``                   log, ECC counters, injection
-Infrastructure          ``sdir_clock_gate``,            clock gates, synchronizers, reset                         500
-                        ``sdir_sync``,
-                        ``sdir_reset_sync``
-Total                                                   about 9,500 flip-flops                                 47,500
-======================  ==============================  =================================================  ==========
+=======================  ==============================  ================================================  ========  =================
+Unit                     Modules                         Contents                                          Estimate  First synthesis,
+                                                                                                                     PFT_ENTRIES 32
+=======================  ==============================  ================================================  ========  =================
+Host link                ``sdir_host_link``              CHI link activation, 8-flit snoop queue,             2,500
+                                                         credits, response flits
+Accelerator ingress      ``sdir_skid``                   skid buffers of the two request ports and of         1,500
+                                                         the snoop responses
+Arrival                  ``sdir_arrival``                compare of each port's head against the PFT          7,000  6,904
+                                                         lines of its bank, one request a bank a cycle
+Pending-fill table       ``sdir_pft``                    PFT_ENTRIES line entries in flops, 64 request        6,500  13,445
+                                                         slots in two SRAMs, slot write queues, replay
+                                                         registers, fill request register
+Banks (4) and outputs    ``sdir_bank``, ``sdir_ecc_*``,  bank queues, arbiter, SRAM interface,               17,500  31,722
+                         ``sdir_output``                 write-back register, ECC, compare, way select,
+                                                         busy check, merge, victim choice, spill
+                                                         register, result queues, output registers
+Response tracker         ``sdir_tracker``                16 entries, busy lines, response merge,              5,000  5,205
+                                                         sharer corrections
+Spill and fill           ``sdir_spill_fill``             256-victim spill queue, fill request queue,          4,500
+                                                         spill fence, AXI4 master, DRAM byte packing
+Ring node, registers     ``sdir_ring_node``,             ring transport, handshake, registers, error          2,500
+                         ``sdir_regs``                   log, ECC counters, injection
+Infrastructure           ``sdir_clock_gate``,            clock gates, synchronizers, reset                      500
+                         ``sdir_sync``,
+                         ``sdir_reset_sync``
+Total                                                    9,500 flip-flops estimated, 12,617 measured         47,500  80,460
+=======================  ==============================  ================================================  ========  =================
+
+In the core mapping each bank takes 6,867 cells (734 flip-flops) and the
+result queues and output registers 4,254 (1,267 flip-flops). The PFT holds
+3,723 flip-flops and the tracker 1,312. The first synthesis gives a
+standard-cell area of about 10,337 um2 beside the 12,094 um2 of macros, 22,431
+um2 in all. Why the count exceeds the estimate, and how PFT_ENTRIES was set in
+consequence, is given under `Sizing`_.
+
+Constant outputs and unread inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ==============================================
+Port                                            Reason
+==============================================  ==============================================
+``mem_awid``, ``mem_awlen``, ``mem_awsize``,    every spill is one beat of 16 bytes with ID 0
+``mem_awburst``
+``mem_arlen``, ``mem_arsize``, ``mem_arburst``  every fill is four beats of 16 bytes
+``mem_arid[5]``                                 read IDs end at 23 with PFT_ENTRIES 24
+``scan_out``                                    driven when the chains are stitched
+``mem_bid``                                     unread, because ``mem_awid`` is always 0
+``scan_in``                                     read only after the chains are stitched
+==============================================  ==============================================
 
 Memories
 --------
@@ -146,7 +187,8 @@ Use                 Macro                Count  Size (um)     Organization
 ==================  ===================  =====  ============  ===============================================
 Directory ways      ``fakeram_256x64``   16     16.72 x 42.0  bank b, way w, one entry for each set
 Spill queue         ``fakeram7_128x64``  2      16.72 x 21.6  256 victims, even and odd queue positions
-PFT request slots   ``fakeram_32x46``    2      6.08 x 11.2   64 slots, slot bit 5 selects the macro
+PFT request slots   ``fakeram_32x46``    2      6.08 x 11.2   16 slots of each bank, banks 0 and 1 in the
+                                                               first, banks 2 and 3 in the second
 ==================  ===================  =====  ============  ===============================================
 
 The macros occupy 12,094 um2. All are single-port, with one read or one write a
@@ -166,45 +208,60 @@ consecutive lines fall in different banks.
 ========  =====  ============================================================
 Field     Bits   Meaning
 ========  =====  ============================================================
-tag       30     ``line[39:10]``
-state     2      I, S or U
-sharers   16     one bit for each agent
-coarse    1      the set came from a group entry in DRAM and may be a superset
-dirty     1      the entry differs from its DRAM copy
-spare     7      written as 0
+tag       30     ``line[39:10]``, bits 29 to 0
+state     2      I, S or U, bits 31 and 30
+sharers   16     one bit for each agent, bits 47 to 32
+dirty     1      the entry differs from its DRAM copy, bit 48
+spare     8      written as 0, bits 56 to 49
 check     7      SEC-DED over the 57 bits above
 ========  =====  ============================================================
 
-A DRAM entry is one byte for each line, in the format of the interface
-specification. A spill is one 16-byte write with a single strobe bit, and a
+A way whose state is I but whose dirty bit is set still matches its tag,
+because its DRAM byte is stale until the way is spilled. A DRAM entry is one
+byte for each line, in the format of the interface specification. A spill is one 16-byte write with a single strobe bit, and a
 fill is one 64-byte read from which one byte is taken.
 
 Pipeline
 --------
 
 A request from any port is registered at its pin and compared in the arrival
-stage against every PFT line. The compare tags the request with the matching
-PFT entry, or with none, and the request is written into its bank's in-order
-queue. A port accepts a request only while its bank queue has room, so
-requests to one bank are queued in acceptance order. Requests accepted in one
-cycle are ordered host snoop, ``acc0``, ``acc1``.
+stage against the PFT lines of its bank. The compare tags the request with the
+matching PFT entry, or with none, and the request is written into its bank's
+in-order queue. The arrival stage takes at most one request for each bank in a
+cycle. Among the ports that present a request to one bank, a port that was
+refused in the previous cycle goes first, and otherwise the order is host
+snoop, ``acc0``, ``acc1``. A port is refused while its bank queue is full or
+another port wins the bank.
 
 =====  ==========  ==========================================================
 Cycle  Stage       Work
 =====  ==========  ==========================================================
 1      input       flit or request registered at the pin
-2      arrival     CAM compare against all PFT lines, bank decode
+2      arrival     compare against the PFT lines of the bank, bank choice
 3      bank queue  head registered, arbiter drives SRAM address and enables
 4      lookup      SRAM data, write-back bypass, tag compare, way select,
-                   busy check, sharer merge, ECC syndrome in parallel
+                   busy check, sharer merge, victim choice, ECC syndrome in
+                   parallel
 5      result      tracker allocation, snoop built, into the result queue
 6      output      ``acc_snp_valid`` at the pin
 =====  ==========  ==========================================================
 
 A snoop hit on an idle bank takes 6 cycles of the 7 allowed, which leaves one
 stage for wire delay across the block if it is needed. Each bank has a result
-queue of 4 entries in front of the common output ports (filtered snoop, the two
-completion ports and the host response), which are served round-robin.
+queue of 4 entries in front of the four output ports (filtered snoop, the two
+completion ports and the host response). Each output port has one register
+and chooses round-robin among the four result queues and, for the completion
+and response ports, the tracker. The choice is made without the pin's ready,
+which only enables the register load and the pop of the chosen entry. The
+ready therefore passes through a few gates only, and no skid register is
+needed.
+
+The pending-fill table and the tracker are divided among the banks. Each bank
+has PFT_ENTRIES/4 PFT lines, 16 request slots and 4 tracker entries of its
+own. A PFT entry is numbered local entry x 4 + bank, which is also its AXI
+read ID, and a tracker entry bank x 4 + local entry, which is the ``tracker``
+field of the filtered snoop. A bank's issue rule, victim choice and busy check
+see only its own entries.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -213,22 +270,30 @@ Each bank makes one SRAM access a cycle, either a lookup (all four ways read)
 or a write (one way written). The arbiter takes, in order:
 
 #. a pending write-back,
-#. a fill install whose set has an eligible victim,
-#. a PFT replay,
+#. a sharer correction from the tracker,
+#. the replay in the bank's replay register,
 #. the head of the bank queue.
+
+An install is the first replay of a filled PFT entry. The PFT stages filled
+entries ahead of the other ready entries into the replay register. An install
+is issued only while no other install is in the lookup or result stage and the
+bank's spill register is empty.
 
 A head that is tagged with a live PFT entry is appended to that entry's slot
 list without an SRAM access. An append is allowed only while no lookup of the
-bank is in the lookup or result stage, and never between an install's read and
-its first replay. A miss found in the lookup stage joins or allocates before
-any append of the same cycle. When a PFT entry is freed, its tag is cleared in
-the arrival stage and in every queued request in the same cycle, and an append
-also checks that the entry's line equals the request's own.
+bank is in the lookup or result stage. The PFT takes one operation for each
+bank a cycle, from the result stage, or otherwise an append. In the cycle a
+PFT entry is allocated, every request of its line in the arrival stage, the
+bank queue and the lookup stage takes its tag. In the cycle an entry is freed,
+its tag is cleared in the same places.
 
-A head is issued only while the PFT can take one more line and one more slot
-for every lookup in flight, and while the bank's result queue has room. A miss
-or a result therefore never waits inside the bank pipeline. Installs and
-replays are exempt from the PFT condition, because they never allocate.
+A head or a replay is issued only while the bank's result queue and its
+tracker entries have one free place for it and for every head or replay in
+the lookup and result stages. A head also needs a free PFT line, a free slot
+and a free place in the bank's slot write queue for itself and for every head
+in those stages. A miss or a result therefore never waits inside the bank
+pipeline. Replays are exempt from the PFT condition, because they keep their
+own slot. Sharer corrections allocate nothing and need no room.
 
 Write-back register and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +304,9 @@ set and way in the next lookup, which keeps read, compare, select and merge
 within one cycle. A pending write-back takes the next SRAM slot. With every
 lookup updating, a bank therefore runs lookup, lookup, write, write, or with
 requests every second cycle lookup, write. Either way it sustains half a
-lookup a cycle. Lookups that change nothing run one a cycle.
+lookup a cycle. Lookups that change nothing run one a cycle. Installs, sharer
+corrections and corrected ECC words are written through the same register, so
+it always holds the newest value of its way.
 
 On bank-spread traffic, as defined in the interface specification, each port
 sends one updating request a cycle and steps through the banks, so each bank
@@ -275,45 +342,69 @@ taken from the arbiter path into the SRAM.
 Busy lines
 ----------
 
-A line is busy from the lookup of a request to it until that request is
-finished, which is when its completion or host response has been accepted at
-the pin and every agent that it snooped has answered. The tracker holds every
-busy line with its bank, set and way. A lookup that hits a busy line, or the
-line in the result stage ahead of it, parks in the PFT on the line's slot list,
-and the list is replayed in order when the tracker entry frees.
+Every transaction holds a tracker entry of its bank from its result stage
+until it is finished, including a transaction that sends no snoop. It is
+finished when its completion or host response has been accepted at the pin,
+every agent that it snooped has answered and its sharer correction, if any, has
+been written. The line is busy for that time. The tracker entry holds the set
+and way, and a lookup is busy when a valid entry of its bank names the same set
+and the way that it hits. A lookup that hits a busy line, or that has the same
+line as the request in the result stage ahead of it, parks in the PFT on a new
+or joined slot list and waits for that tracker entry to free.
 
 This serializes transactions on a line. An agent is never snooped for a line
 whose completion it has not yet received, and a later requester never takes
 ownership while an earlier one is still invalidating.
 
+In broadcast mode no way is read, so a lookup served in broadcast, and a
+tracker entry allocated in broadcast, compare by set only. Two lines of one set
+then wait for each other, which costs throughput but not order.
+
 Misses, fills and replays
 -------------------------
 
-A lookup that misses allocates a PFT line. If an entry for the line was
-allocated after the request's arrival compare, the miss joins that entry
-instead. A line lives in one bank, so each bank checks a miss only against its
-own short list of lines allocated since the request's arrival compare. The miss
-and every later request to the line wait on the line's slot list in bank order.
+A lookup that misses allocates a PFT line, and a lookup that carries a tag,
+whether it hits or misses, joins the tagged entry. Because tags are updated in
+the cycle an entry is allocated, a request that was compared before the entry
+existed still joins it, and no list of lines allocated since arrival is kept.
+The miss and every later request to the line wait on the line's slot list in
+bank order.
 
-The two slot macros each have a write queue in flops and a port arbiter.
-Writes go to the macro that is not being read, and a replay never reads a slot
-that is still in a write queue. The PFT takes one missed request a cycle.
+Each bank has a slot write queue of 4 entries in flops. Each slot macro has a
+rotating grant among the slot reads and the slot writes of its two banks. A
+bank stages a replay only when its write queue is empty, so a replay never
+reads a slot that is still in the queue. The staged slot is read into the
+bank's replay register, which holds one replay at a time.
 
-A fill is issued only when every spill queued before the miss has its write
-response. This spill fence keeps DRAM reads behind older updates of the same
-byte. A victim enters the spill queue in the cycle its install writes, before
-any later lookup of that line can record a miss. The AXI read ID is the PFT
-entry number.
+A replay keeps its slot until it succeeds. A replay that finds its line busy
+waits for the tracker entry, one that misses requests the fill again, and an
+install that finds no eligible victim waits until a tracker entry of its bank
+frees. Each then runs again. One replay of an entry is in flight at a time.
+After a replay succeeds, the entry's next slot waits until the tracker entry
+of that replay frees. A PFT entry is freed in the result stage of its last
+successful replay.
 
-When the fill returns, the bank installs the entry. It reads the set, chooses a
-victim, writes the new entry with the first waiting request applied, and queues
-the victim for spill if it differs from DRAM. The victim is an invalid way if
-there is one, and otherwise the next way in round-robin order. A way is never
-chosen while a tracker entry or a replaying PFT entry names it, or while it is
-poisoned. An install whose set has no eligible way yields to replays, which
-free ways. The rest of the slot list is then replayed in order, each as an
-ordinary lookup that hits on its tag whatever the entry's state. A PFT entry is
-freed after its last replay is issued.
+A PFT entry that waits on a busy line does not pin a way. If its line is
+evicted meanwhile, its replay misses and the entry is fetched from DRAM again.
+
+Fill requests leave the PFT from a fill request register, a cycle or more after
+the miss, rotating over the banks. A fill request is held while any bank has a
+victim between its install and its acceptance by the spill queue. The spill
+and fill engine then passes it only when every spill that it accepted before
+the fill request has its write response. These two rules form the spill fence,
+which keeps DRAM reads behind older updates of the same byte. The AXI read ID
+is the PFT entry number.
+
+When the fill returns, the bank installs the entry. The install is a lookup of
+the set that chooses a victim in the lookup stage and writes the new entry,
+with the first waiting request applied, through the write-back register. The
+victim is an invalid way if there is one, and otherwise the next way in
+round-robin order. A way is never chosen while a tracker entry of the bank
+names it, or while the lookup in the result stage serves it. A victim that is
+marked dirty, in state I or not, goes into the bank's one-entry spill
+register, and from there to the spill queue, lowest bank first. An install
+waits only while that register is full. The rest of the slot list is then
+replayed in order, each as an ordinary lookup.
 
 Snoops, completions and errors
 ------------------------------
@@ -325,14 +416,36 @@ CleanUnique invalidate the other sharers through the same tracker before their
 completion is sent. A snoop whose entry shows no sharer is answered without a
 filtered snoop.
 
-The ECC syndrome is computed beside the compare. A correctable error cancels
-the lookup's result, the corrected word is written back, and the lookup is
-issued again. An uncorrectable error is logged, poisons its way so that it is
-never a victim and never spilled, and switches the directory to broadcast until
-software flushes the cluster and runs a new initialization walk. In broadcast,
-host snoops go to all 16 agents and unique requests invalidate all 15 others.
-A DRAM byte with bad parity, or a fill with an AXI error response, is taken as
-all 16 agents and logged.
+When an agent answers a sharing snoop with I, the tracker issues a sharer
+correction before the entry frees. It is a read-modify-write lookup of the
+entry's set and way that removes the agents that answered I and gives state I
+if the set becomes empty. The on-chip set is therefore exact. Corrections are
+dropped in broadcast mode, where entries are not kept.
+
+The ECC syndrome of every way is computed beside the compare. A correctable
+error cancels the lookup and the one behind it. Both are issued again, a
+request through the PFT and a sharer correction from the tracker. The
+corrected word, from one corrector for each bank working on the registered
+word, is written back. The error is counted once. An
+uncorrectable error is logged and switches the directory to broadcast in the
+same cycle, so the request that met it is replayed in broadcast. No install or
+spill is made in broadcast, so the poisoned way is never a victim and never
+spilled before software flushes the cluster and runs a new initialization
+walk. In broadcast, host snoops go to all 16 agents and unique requests
+invalidate all 15 others. A DRAM byte with bad parity, or a fill with an AXI
+error response, is taken as all 16 agents and logged.
+
+Spill and fill engine
+---------------------
+
+The spill and fill engine queues up to 8 fill requests and lowers
+``fill_req_ready`` when the queue is full. Each request records the spill
+queue position at its acceptance and passes the fence once every spill up to
+that position has its write response. A read ID is not issued again until the
+last beat of the earlier burst with that ID has arrived. A write response
+other than OKAY keeps its spill queue slot from reuse until the line has been
+read back from the spill macro for ``ERR_LINE``. ``mem_bready`` and
+``mem_rready`` are held low while the initialization walk runs.
 
 Ring node
 ---------
@@ -343,21 +456,35 @@ and performs one register access at a time through the handshake into the
 CHI node ID, the first-error log, corrected and uncorrectable ECC counters for
 each bank, the broadcast status and an error injection control. Injection
 inverts one or two chosen bits of the next SRAM write of a bank, which is how
-the testbench reaches the ECC paths.
+the testbench reaches the ECC paths. During the walk all four ways of a bank
+are written in one cycle, so an injection armed for that bank inverts the
+chosen bits in all four words. A double injection that names the same bit
+twice inverts it once.
 
 Sizing
 ------
 
 PFT_ENTRIES sets the number of pending lines and so the number of outstanding
-directory misses. It is 32 by default, and any value from 24 to 48 is accepted.
-The arrival CAM and the PFT control grow by about 340 cells for each entry, which
-gives about 44,800 cells at 24 entries and 52,900 at 48. The 64 request slots
-do not change, because the two slot macros are fixed. The AXI ID width of 6
-bits covers every accepted count.
+directory misses. Any multiple of four from 24 to 48 is accepted, because each
+bank takes a quarter of the entries. The 64 request slots do not change,
+because the two slot macros are fixed. The AXI ID width of 6 bits covers every
+accepted count.
 
-The value is set once, from the first synthesis, before the outline is fixed at
-RTL freeze. The chosen value and the measured cell count are recorded in the
-run records.
+The first synthesis, at PFT_ENTRIES 32, gives 80,460 cells against the 47,500
+estimated and the 50,000 planned. The main causes are these:
+
+* The netlist holds about 12,600 flip-flops against the 9,500 estimated.
+* The PFT keeps its line, list pointers, wait index and fill result in flops
+  for every entry, with a replay register, a slot write queue and link pointers
+  for each bank. In the core mapping it takes 13,445 cells against the 6,500
+  estimated.
+* The ECC logic is wider than estimated. Each bank has four syndrome decoders
+  on the read path, 16 in all, with a corrector and an encoder, and each is a
+  tree of XOR gates over the word.
+
+No accepted value brings the block down to the planned size, so PFT_ENTRIES
+was set to 24, the lowest accepted value, before the outline is fixed at RTL
+freeze. The cell count at 24 entries is recorded in the run records.
 
 Floorplan
 ---------
@@ -372,7 +499,10 @@ command's ``utilisation_pct``, which counts the macros.
 
 The core area is M + S / 0.48, with M = 12,094 um2 of macros. The estimate of
 S is about 6,500 um2, which gives about 25,600 um2, or 189 x 135 um at 1.4:1.
-This outline is an estimate until S is measured.
+This outline is an estimate until S is measured. The first synthesis gave S
+of about 10,337 um2 at PFT_ENTRIES 32, well above the estimate, so the outline
+and the density and pin figures below are derived again from the netlist at 24
+entries when the outline is fixed.
 
 B0 removes 6% of the width, about 11.4 um, and is 178 x 135 um. With the same
 cells its utilization is S / (0.94 A - M), where A is the A0 core area, about
@@ -517,7 +647,9 @@ Model                             Scope
 ================================  ============================================================
 
 Both check ownership, sharer soundness, per-line order and freedom from
-deadlock. Each counterexample becomes a testbench case. A model that runs
+deadlock. Each counterexample becomes a testbench case. Where the RTL settles a
+decision or a counterexample in another way than the model, this is given in
+the protocol models document under Relation to the RTL. A model that runs
 longer than five minutes is cut down, and what it leaves out is stated here.
 
 Testbench runs
@@ -556,5 +688,6 @@ simulation, utilization, the threshold voltage mix, the outline and pin rules
 (``scripts/check_floorplan.tcl``) and the B0 check of the west, north and south
 pins against A0.
 
-No model, testbench run or sign-off check has been run yet, so every figure in
-this document is an estimate derived from the numbers above.
+Both models report no error, and the RTL passes all twelve testbench runs.
+Figures in this document that do not name the run that measured them are
+estimates.

@@ -8,11 +8,12 @@ except where the ring node is named. Streams use valid and ready as at the
 pins. Line addresses are 40 bits, agent sets 16 bits, states as the package
 ``sdir_pkg`` gives them.
 
-Every flip-flop uses a synchronous reset on its domain's synchronized reset,
-except the two stages of the reset synchronizers, because no ASAP7 scan
-flip-flop has an asynchronous reset. Every valid, ready, credit and link
-output at a pin is gated by the synchronized reset, which falls as soon as the
-pin is asserted. Register groups with a load enable (PFT entries, tracker
+Every flip-flop that is reset uses a synchronous reset on its domain's
+synchronized reset, except the two stages of the reset synchronizers, because
+no ASAP7 scan flip-flop has an asynchronous reset. Data registers that are
+written before they are read have no reset. Every valid, ready, credit and
+link output at a pin is ANDed with the synchronized reset, which falls as soon
+as the pin is asserted. Register groups with a load enable (PFT entries, tracker
 entries, bank queue entries, skid buffers, the write-back register and the
 ring registers) are clocked through an ``sdir_clock_gate``, whose test enable
 is ``scan_en``.
@@ -27,9 +28,12 @@ Module                     Contents
 ``sdir_core``              arrival CAM, crossbar and bank queues, four bank
                            pipelines, pending-fill table, tracker, result
                            queues and the completion and snoop output ports
-``sdir_arrival``           arrival stage and CAM compare
-``sdir_bank``              one bank pipeline with its four way wrappers
-``sdir_pft``               pending-fill table with its two slot wrappers
+``sdir_arrival``           arrival compare and the choice of one request for
+                           each bank
+``sdir_bank``              one bank queue and pipeline with its four way
+                           wrappers and its spill register
+``sdir_pft``               pending-fill table in four bank sections, with its
+                           two slot wrappers and the fill request register
 ``sdir_tracker``           response tracker and busy lines
 ``sdir_output``            result queues, round-robin and output registers
 ``sdir_ecc_encode``        SEC-DED encoder, 57 data bits into 64
@@ -54,6 +58,14 @@ Core boundary
 ``sdir_core`` has these ports besides ``clk``, ``rst_n`` (the synchronized
 reset) and ``scan_en`` (the clock gates' test enable).
 
+Inside the core the pending-fill table and the tracker are divided statically
+among the banks. Each bank owns PFT_ENTRIES/4 PFT entries, 16 request slots
+and 4 tracker entries. PFT entry numbers, as carried by ``fill_req_entry``,
+``fill_rsp_entry`` and the AXI read ID, are local entry x 4 + bank. Tracker
+numbers, as carried in the filtered snoop and its responses, are bank x 4 +
+local entry. The slots of banks 0 and 1 are in the first slot macro and those
+of banks 2 and 3 in the second.
+
 Host snoops, from the snoop queue of ``sdir_host_link``:
 ``snp_valid``, ``snp_ready``, ``snp_opcode[4:0]``, ``snp_txn_id[11:0]``,
 ``snp_src_id[10:0]``, ``snp_line[39:0]``. SnpLCrdReturn flits never reach the
@@ -72,22 +84,27 @@ Completion and filtered snoop pins, driven by registers inside the core:
 Snoop responses, from the response skid buffer: ``srsp_valid``,
 ``srsp_ready``, ``srsp_data[10:0]``.
 
-Fill requests, one for each missed line, issued in the lookup stage:
-``fill_req_valid``, ``fill_req_ready``, ``fill_req_entry[PFT_INDEX_BITS-1:0]``,
-``fill_req_line[39:0]``.
+Fill requests, one for each missed line, from the PFT's fill request register a
+cycle or more after the miss: ``fill_req_valid``, ``fill_req_ready``,
+``fill_req_entry[PFT_INDEX_BITS-1:0]``, ``fill_req_line[39:0]``. No request is
+offered while any bank holds a victim between its install and its acceptance
+on ``spill_ready``.
 
 Fill returns: ``fill_rsp_valid``, ``fill_rsp_ready``,
 ``fill_rsp_entry[PFT_INDEX_BITS-1:0]``, ``fill_rsp_state[1:0]``,
-``fill_rsp_sharers[15:0]``. The state and set are already unpacked; a DRAM
-error arrives as S with all 16 agents.
+``fill_rsp_sharers[15:0]``. The state and set are already unpacked, and a DRAM
+error arrives as S with all 16 agents. ``fill_rsp_ready`` is high whenever the
+core is out of reset.
 
-Spills, one for each victim that differs from DRAM, in the cycle of the
-install's write: ``spill_valid``, ``spill_ready``, ``spill_line[39:0]``,
-``spill_state[1:0]``, ``spill_sharers[15:0]``. ``spill_ready`` is high while
-the spill queue has room; an install that needs a spill waits for it.
+Spills, one for each victim that differs from DRAM, from the one-entry spill
+registers of the banks, lowest bank first and held until taken:
+``spill_valid``, ``spill_ready``, ``spill_line[39:0]``, ``spill_state[1:0]``,
+``spill_sharers[15:0]``. ``spill_ready`` is high while the spill queue has
+room. An install waits only while its bank's spill register is full.
 
 Configuration and status, with ``sdir_regs``: ``cfg_filter`` (1 when
-``STATUS.broadcast`` is 0), ``init_start`` (one-cycle pulse), ``init_busy``,
+``STATUS.broadcast`` is 0), ``init_start`` (one-cycle pulse), ``init_busy``
+(a flop that resets to 1 and is high while the walk runs),
 ``inject_arm``, ``inject_double``, ``inject_bit0[5:0]``, ``inject_bit1[5:0]``,
 ``inject_bank[1:0]``, ``inject_done`` (one-cycle pulse when applied),
 ``ecc_corrected[3:0]`` and ``ecc_uncorrectable[3:0]`` (one-cycle pulses for
@@ -96,13 +113,31 @@ each bank), and ``ecc_error_way[1:0]``, ``ecc_error_bank[1:0]``,
 The core enters broadcast mode on its own uncorrectable pulse, in the same
 cycle, so the request that met the error is already served in broadcast.
 
+Accept enables
+--------------
+
+``sdir_host_link``, the three ``sdir_skid`` instances and ``sdir_spill_fill``
+each have an ``accept_enable`` input, driven at the top by the inverse of the
+core's ``init_busy``. While it is low the host link grants no snoop credits,
+the skid buffers hold their input ready low, and the spill and fill engine
+holds ``mem_bready`` and ``mem_rready`` low. Because ``init_busy`` resets to 1,
+no port accepts a transfer from the end of a directory reset until the walk
+ends. The snoop queue itself is not gated, because a CHI receiver cannot refuse a
+flit. A snoop sent on a credit that was granted before a walk commanded
+through ``CTRL.init`` is therefore still taken, and it is looked up after the
+walk.
+
 Spill and fill boundary
 -----------------------
 
 ``sdir_spill_fill`` takes ``dir_base[47:6]`` from the registers and reports
 ``fill_error`` and ``spill_error`` pulses with ``error_line[39:0]`` and
-``error_type[1:0]`` to ``sdir_regs``. It issues a fill only after every spill
-that it accepted before the fill request has its write response.
+``error_type[1:0]`` to ``sdir_regs``. It holds up to 8 fill requests and
+lowers ``fill_req_ready`` when they fill the queue. It issues a fill only after
+every spill that it accepted before the fill request has its write response,
+and never issues a read ID again before the last beat of the earlier burst
+with that ID. For a failed spill it reads the line back from the spill macro
+and reports it on ``error_line``.
 
 Register boundary
 -----------------
@@ -114,4 +149,7 @@ it through a synchronizer, carry out the access, hold ``access_read_data`` and
 ``access_error`` steady and raise ``access_acknowledge``. The ring node sees
 that through a synchronizer, takes the data and lowers the request, and the
 registers then lower the acknowledge. ``directory_ready`` (out of reset and
-not walking) reaches the ring node through a synchronizer.
+not walking) reaches the ring node through a synchronizer. These are the three
+``sdir_sync`` instances of the block. The access fields and the read data are
+not synchronized, because the handshake holds them steady while they are
+sampled. ``test_mode`` holds the handshake idle on both sides.
