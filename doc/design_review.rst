@@ -19,6 +19,12 @@ Severity is high where the failing case breaks coherence, loses a transfer,
 deadlocks or breaks a hand-off rule, and medium where it costs throughput or
 closure margin.
 
+The status column gives the outcome of ``make model`` and of the testbench
+runs under ``signoff run --only lock,design,bench``, and the floorplan
+figures of run 3 in the run records. A passing run shows that the case was
+exercised without a failure. How many faults the runs would catch is
+measured separately by the mutant check.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 30 6 30 19 12
@@ -42,7 +48,7 @@ closure margin.
        completions and snoops in pin order.
      - ``model/sdir_messages.m`` (an agent snooped with its own request
        pending), ``+test=races``
-     - not yet run
+     - passes: message model, races run
    * - 2
      - A tagged head overtakes an older untagged lookup of the same line. Miss
        M, then Evict R (compared before the PFT entry existed, so untagged),
@@ -55,7 +61,7 @@ closure margin.
        lookup or result stage. Joins are recorded before appends of the same
        cycle. Heads wait from an install's read until its first replay.
      - ``model/sdir_pipeline.m``, ``+test=races``
-     - not yet run
+     - passes: pipeline model, races run
    * - 3
      - Deadlock on a full PFT. Miss-heavy bank-spread traffic fills 32 lines in
        about 16 cycles. Installs and replays were held back by the rule that
@@ -65,7 +71,7 @@ closure margin.
      - The room rule applies to head requests only. Installs and replays never
        allocate and are exempt.
      - ``model/sdir_pipeline.m`` (full PFT), ``+test=pft_full``
-     - not yet run
+     - passes: pipeline model, pft_full run
    * - 4
      - An install starves the replays. Five lines of one set miss. Four
        install and pin ways 0 to 3 while they replay. The fifth install finds
@@ -75,7 +81,7 @@ closure margin.
        Otherwise replays go first and free ways.
      - ``model/sdir_pipeline.m`` (set with every way pinned),
        ``+test=pft_full``
-     - not yet run
+     - passes: pipeline model, pft_full run
    * - 5
      - A freed PFT entry is reused under a live tag. A request compared in the
        cycle in which entry 7 is freed keeps tag 7. Entry 7 is allocated again
@@ -84,7 +90,7 @@ closure margin.
      - A free also clears the tag in the arrival stage and in every queued
        request. An append checks the entry's line against the request's.
      - ``model/sdir_pipeline.m``, ``+test=races``, ``+test=pft_full``
-     - not yet run
+     - passes: pipeline model, races and pft_full runs
    * - 6
      - Single-port resources are oversubscribed. Three slot writes and
        a replay read meet in one cycle on two single-port macros. Four banks
@@ -96,7 +102,7 @@ closure margin.
        has a 4-entry result queue, counted in the rule for issuing a head. The PFT takes one
        missed request a cycle.
      - ``model/sdir_pipeline.m``, ``+test=stalls``
-     - not yet run
+     - passes: pipeline model, stalls run
    * - 7
      - The throughput ceiling equals the target. With every lookup updating, a
        bank gives at most half a lookup a cycle, so random bank choice (about
@@ -108,7 +114,7 @@ closure margin.
        beside it. An install applies its first waiting request, so a miss
        costs three bank slots.
      - ``+test=workload`` (``FIGURE lookups_per_cycle`` and the other mixes)
-     - not yet run
+     - passes: workload run, 2.000 lookups a cycle
    * - 8
      - A directory reset alone loses or duplicates transfers. Stale AXI read
        data for ID 0 is taken as a new fill for entry 0. The host holds 16
@@ -122,7 +128,7 @@ closure margin.
        in reset or initializing.
      - ``+test=reset_dir`` (mid-traffic, access in the first cycle after),
        ``+test=ring`` (ring access during the reset)
-     - not yet run
+     - passes: reset_dir and ring runs
    * - 9
      - A directory reset alone wipes sharers and configuration. Agent 3 holds
        line A. After the reset the walk clears A, ``DIR_BASE`` is back at its
@@ -132,7 +138,7 @@ closure margin.
        broadcast, with no DRAM access, until software programs it and enables
        filtering with the cluster's caches empty.
      - ``+test=reset_dir`` (broadcast and the first access)
-     - not yet run
+     - passes: reset_dir run
    * - 10
      - An uncorrectable ECC error was handled for host snoops only. A
        double-bit error hits line A's way, and a ReadUnique from agent 5 then
@@ -144,7 +150,7 @@ closure margin.
        poisoned way is never a victim and never spilled. Recovery is a flush
        and a commanded walk. Injection flips one or two bits.
      - ``+test=ecc`` (single and double injection)
-     - not yet run
+     - passes: ecc run
    * - 11
      - B0 breaks the pin rule for north and south. An A0 pin at x between 159.9
        and 170.1 um is legal in A0 and must keep its place in B0, where the
@@ -153,7 +159,7 @@ closure margin.
      - North and south pins stay within the west 84.6% (90% of 94%) of the A0
        edges.
      - ``scripts/check_floorplan.tcl`` on the A0 and B0 pins
-     - not yet run
+     - A0 passes (run 3); B0 not yet placed
    * - 12
      - The utilization figure hides the band density. With the channels
        blocked, the band holds S at about 62% in A0 and 72% in B0 before clock
@@ -164,4 +170,4 @@ closure margin.
        Band and channel densities are reported.
      - ``scripts/check_floorplan.tcl``, with band and channel density
        reported by the floorplan stage. B0 is judged at global placement.
-     - not yet run
+     - A0 reported (run 3): band 59.3%, channels 8 to 33%; B0 not yet placed

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL as committed at the time. Slack is
+setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on
+the SRAM macros and 33 ps of setup uncertainty, on ideal clocks and wire
+estimates from placement. SRAM timing rests on the kit's typical-only view, so
+every slack here is an estimate. Hold, overflow and DRC are not measured
+before the clock tree and routing. Cells count the standard cells of the
+stage's netlist or database (taps and end caps aside), and area is their area
+without the macros (run 2 gives the placer's movable area, taps included).
+
+====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
+Run   Change                          Stage         WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Cells       Area (um2)
+====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
+1     first synthesis, PFT 32         synthesis     n/a       n/a          n/a     n/a       n/a    80,460      10,337
+2     first placement, PFT 32         global place  -4,168    -4,036,753   n/a     n/a       n/a    80,460      12,636
+3     PFT 24, scan and reset fixes    placement     +2.1      0            n/a     n/a       n/a    68,547      10,417
+4     plain global placement          placement     -45.3     -2,101       n/a     n/a       n/a    70,926      10,687
+====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
+
+Records:
+
+- ``001-first-synthesis.rst``: first synthesis and the choice of PFT_ENTRIES
+- ``002-first-placement.rst``: the scan enable and reset synchronizer faults
+- ``003-placement-met.rst``: placement meets timing
+- ``004-plain-global-placement.rst``: plain global placement for CI

@@ -1,0 +1,27 @@
+read_db $::env(LAYOUT_ODB)
+set block [ord::get_db_block]
+set out [open $::env(LAYOUT_BOXES) w]
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[$master isEndCap] || [string match "TAPCELL*" [$master getName]]} {
+        set kind tap
+    } else {
+        set kind cell
+    }
+    puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
+}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$term getBPins] {
+        set box [$pin getBBox]
+        puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$term getName]"
+    }
+}
+close $out
