@@ -17,6 +17,7 @@ mutants:
 
 model:
 	model/run.sh
+	tests/cases/model_without_fence.sh
 
 # The flow in CI has its own build folder and places without timing-driven mode, so
 # that it finishes next to the mutant runs within the CI time.
