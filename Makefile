@@ -22,7 +22,8 @@ model:
 # The flow in CI has its own build folder and places without timing-driven mode, so
 # that it finishes next to the mutant runs within the CI time.
 ci-flow:
-	$(MAKE) SDIR_BUILD=$(CURDIR)/build/flow_ci SDIR_GPL_TIMING_DRIVEN=0 early check-floorplan check-floorplan-bad
+	$(MAKE) SDIR_BUILD=$(CURDIR)/build/flow_ci SDIR_GPL_TIMING_DRIVEN=0 place
+	$(MAKE) -j 3 SDIR_BUILD=$(CURDIR)/build/flow_ci SDIR_GPL_TIMING_DRIVEN=0 early check-floorplan check-floorplan-bad
 
 ci:
 	mkdir -p build

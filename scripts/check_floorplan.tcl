@@ -259,6 +259,21 @@ if {[catch {
 
     # layers
     set tech [ord::get_db_tech]
+    # threshold voltage mix
+    set cell_count 0
+    set slvt_count 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name]} {
+            incr cell_count
+            if {[string match *_ASAP7_75t_SL $name]} {
+                incr slvt_count
+            }
+        }
+    }
+    set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
+    result [expr {$slvt_share <= 32.0}] [format "SLVT %d of %d cells, %.1f%% (32%% allowed)" $slvt_count $cell_count $slvt_share]
+
     set min_layer [$block getMinRoutingLayer]
     set max_layer [$block getMaxRoutingLayer]
     result [expr {$min_layer >= 1 && $max_layer <= 7}] "signal routing layers $min_layer to $max_layer (M1 to M7 allowed)"
