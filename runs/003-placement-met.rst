@@ -60,13 +60,8 @@ chains                               8 of 1,445 or 1,446, 1 of 132
 SLVT share of cells                  14.1%
 ===================================  ========================
 
-.. image:: images/place.png
-
-Flip-flops are coloured by unit (banks 0 to 3 orange, sky blue, green and
-vermilion, PFT pink, tracker yellow, arrival purple, result queues olive,
-spill and fill blue, host link red, registers and ring grey). Flat synthesis
-renames the other cells, which are light grey. The picture is drawn by
-``scripts/layout_image.py`` from ``build/flow/place.odb``.
+The layout picture in the records is that of run 5, whose placement differs
+from this one only by the snoop response change.
 
 Open after this run: two slew misses of 336 and 330 ps against 320 ps on
 buffers of the reset tree, and the early sign-off run, which found the scan

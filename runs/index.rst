@@ -17,6 +17,7 @@ Run   Change                          Stage         WNS (ps)  TNS (ps)     Hold 
 2     first placement, PFT 32         global place  -4,168    -4,036,753   n/a     n/a       n/a    80,460      12,636
 3     PFT 24, scan and reset fixes    placement     +2.1      0            n/a     n/a       n/a    68,547      10,417
 4     plain global placement          placement     -45.3     -2,101       n/a     n/a       n/a    70,926      10,687
+5     snoop response register         placement     +0.7      0            n/a     n/a       n/a    68,524      10,399
 ====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
 
 Records:
@@ -25,3 +26,4 @@ Records:
 - ``002-first-placement.rst``: the scan enable and reset synchronizer faults
 - ``003-placement-met.rst``: placement meets timing
 - ``004-plain-global-placement.rst``: plain global placement for CI
+- ``005-placement-current.rst``: placement of the current RTL
