@@ -205,7 +205,13 @@ Counterexamples
 ---------------
 
 Each counterexample below was found by one of the models with the plan's rule
-as written and is closed by the decision named. Each one is a testbench case.
+as written and is closed by the decision named. Each one is a case of the
+testbench's ``races`` run, under the comment that carries its name. The cases
+drive the sequence at the pins over a sweep of gaps and rely on the bench's
+coherence and order checks. They keep a line busy by holding back a
+completion rather than a host response credit, and they fill the set with
+resident lines rather than pinning three ways, so whether a given gap hits
+the internal race window is not observed.
 Line A and line B map to the same bank and set. In the full design, with four
 ways, the other three ways of the set must be pinned by open transactions so
 that the install of one line has the other as its only victim.
