@@ -64,5 +64,24 @@ Rumur for the protocol models. `build/` holds everything that is built.
 The RTL, testbench, protocol models and the flow through detailed placement
 are in place, and placement meets the directory clock on ideal clocks. The
 clock tree, routing, GDS, the hand-off views and the whole `signoff run` are
-not built or run yet. Items that fail a check stand in `signoff/pending`
-with their figures, and `runs/index.rst` lists every run with its record.
+not built or run yet, so A0 is not signed off. `runs/index.rst` lists every
+run with its record.
+
+The checks that CI runs (lock, design, bench, mutants and the early run) pass.
+Known weaknesses:
+
+- The mutant check passes at 26 of 30 over all modules and 15 of 20 in control
+  logic. Nine survivors have no test that catches them yet: decoder parity
+  (`sdir_ecc_decode.sv` line 57), the tracker-free and busy-way terms of
+  `sdir_bank.sv` (lines 256 and 529), the way-match state term (line 513,
+  drawn twice), the install and replay enables (lines 319 and 581), the PFT
+  join wait (`sdir_pft.sv` line 339) and the tracker's response match
+  (`sdir_tracker.sv` line 209).
+- The block has 66,681 cells after synthesis against the planned 50,000, even
+  at the lowest accepted PFT_ENTRIES (run 1 gives the causes).
+- The model counterexamples are driven at the pins, but whether each sweep
+  hits the internal race window is not observed.
+- The flow relaxes `scan_en` by a multicycle in its own session. The
+  relaxation rests on the shift-mode timing of the sign-off run, which has not
+  run yet.
+- CI takes about 24 minutes on this machine, against an aim of 20.
