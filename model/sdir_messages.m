@@ -117,7 +117,7 @@ var
 
   order: array[Line] of Order;
 
--- helpers
+-- functions
 
 function empty_set(s: Sharers): boolean;
 begin

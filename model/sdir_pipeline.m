@@ -139,7 +139,7 @@ type
 var
   s: Bank;
 
--- helpers
+-- functions
 
 function empty_set(x: Sharers): boolean;
 begin
