@@ -70,13 +70,12 @@ run with its record.
 The checks that CI runs (lock, design, bench, mutants and the early run) pass.
 Known weaknesses:
 
-- The mutant check passes at 26 of 30 over all modules and 15 of 20 in control
-  logic. Nine survivors have no test that catches them yet: decoder parity
-  (`sdir_ecc_decode.sv` line 57), the tracker-free and busy-way terms of
-  `sdir_bank.sv` (lines 256 and 529), the way-match state term (line 513,
-  drawn twice), the install and replay enables (lines 319 and 581), the PFT
-  join wait (`sdir_pft.sv` line 339) and the tracker's response match
-  (`sdir_tracker.sv` line 209).
+- The mutant check passes at 27 of 30 over all modules and 15 of 20 in control
+  logic. Eight survivors have no test that catches them yet: the tracker-free
+  and busy-way terms of `sdir_bank.sv` (lines 256 and 529), the way-match
+  state term (line 513, drawn twice), the install and replay enables (lines
+  319 and 581), the PFT join wait (`sdir_pft.sv` line 339) and the tracker's
+  response match (`sdir_tracker.sv` line 209).
 - The block has 66,681 cells after synthesis against the planned 50,000, even
   at the lowest accepted PFT_ENTRIES (run 1 gives the causes).
 - The model counterexamples are driven at the pins, but whether each sweep
