@@ -83,4 +83,10 @@ Known weaknesses:
 - The flow relaxes `scan_en` by a multicycle in its own session. The
   relaxation rests on the shift-mode timing of the sign-off run, which has not
   run yet.
+- A DRAM read error or a byte with bad parity is taken as all 16 agents in
+  state S, so an agent that held the line unique loses that status and a
+  later ReadShared sends it no snoop. The testbench injects these errors only
+  on lines without a unique holder.
+- An AXI write error is only logged, so the line's DRAM byte stays stale and
+  a later fill returns an older set. The testbench stops checking such a line.
 - CI takes about 24 minutes on this machine, against an aim of 20.
