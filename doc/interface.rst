@@ -99,7 +99,7 @@ Bits      Field            Meaning
 [16:5]    ``txn_id``       the snoop's ``txn_id``
 [27:17]   ``tgt_id``       the snoop's ``src_id``
 [29:28]   ``resp``         merged state kept by the cluster: 0 I, 1 SC, 2 UC, 3 SD
-[30]      ``pass_dirty``   some agent passed dirty data
+[30]      ``pass_dirty``   always 0 (see Dirty data on a host snoop)
 [41:31]   ``src_id``       the ``NODE_ID`` register
 ========  ===============  ======================================================
 
@@ -144,7 +144,7 @@ Port                       Dir    Description
 ``acc1_cmp_*``             as 0   completions for requests of port 1
 ``acc_snp_valid``          out    filtered snoop valid
 ``acc_snp_ready``          in     filtered snoop accepted
-``acc_snp_data[64:0]``     out    filtered snoop
+``acc_snp_data[88:0]``     out    filtered snoop
 ``acc_snprsp_valid``       in     snoop response valid
 ``acc_snprsp_ready``       out    snoop response accepted
 ``acc_snprsp_data[10:0]``  in     snoop response
@@ -197,6 +197,10 @@ Bits      Field            Meaning
 [19:16]   ``tracker``      tracker entry, returned in each response
 [24:20]   ``opcode``       CHI snoop opcode
 [64:25]   ``line``         line address
+[65]      ``host``         1 for a snoop sent for a host snoop, 0 for one sent
+                           for an accelerator request
+[77:66]   ``txn_id``       host snoop only: the host snoop's ``txn_id``; 0 otherwise
+[88:78]   ``src_id``       host snoop only: the host snoop's ``src_id``; 0 otherwise
 ========  ===============  ======================================================
 
 Each agent named in ``targets`` answers exactly once, on ``acc_snprsp_*``, with
@@ -216,6 +220,26 @@ Bits      Field            Meaning
 
 After an invalidating snoop the agent keeps nothing and answers I. After a
 sharing snoop an agent that held the line unique keeps it shared.
+
+Dirty data on a host snoop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has no data channel to the host. When a filtered snoop with
+``host`` 1 finds dirty data, the cluster returns the data to the host itself,
+as one CHI SnpRespData flit on its own data channel, with the snoop's
+``txn_id`` as TxnID, its ``src_id`` as TgtID and the block's ``NODE_ID`` as
+SrcID. Its resp is the largest ``resp`` among the answers of all the snoop's
+targets, which the cluster sees on ``acc_snprsp_*``, and PassDirty is set. The
+agent that passed the data answers the block with ``pass_dirty`` 1.
+
+When any answer to a host snoop has ``pass_dirty`` 1, the block sends no
+response flit for that snoop: the cluster's SnpRespData is the only response
+that the host receives. The transaction ends, and the snoop's queue entry and
+credit are freed, once every target has answered. When no answer has
+``pass_dirty`` 1, the block sends one SnpResp as below, so the host always
+receives exactly one response for each snoop. For a snoop sent for an
+accelerator request (``host`` 0), ``pass_dirty`` means only that the agent's
+dirty data moves inside the cluster, and the completion is sent as usual.
 
 Port rule
 ~~~~~~~~~
@@ -340,8 +364,9 @@ Address   Name              Reset   Fields
 ========  ================  ======  ===========================================
 
 ``STATUS.broadcast`` is 1 unless ``CTRL.enable`` is 1, ``init_done`` is 1 and
-``poisoned`` is 0. ``poisoned`` is set by an uncorrectable ECC error and cleared
-by the next initialization walk. The walk writes all four ways of one set of
+``poisoned`` is 0. ``poisoned`` is set by an uncorrectable ECC error or by an AXI
+write error response to a spill, and cleared by the next initialization
+walk. The walk writes all four ways of one set of
 every bank in each cycle, with no holder, so it takes 256 directory cycles,
 and then sets ``init_done``. It runs after every directory reset and when
 ``CTRL.init`` is written with 1. Writing ``CTRL.init`` with 1 or ``CTRL.enable``
@@ -403,8 +428,9 @@ Host snoops
 A host snoop of a line whose set is empty is answered at once with resp I. A
 host snoop of a line with holders sends one filtered snoop to the whole set,
 with the host's opcode, and is answered after every target has answered.
-``resp`` is the largest ``resp`` among the answers, as numbers, and
-``pass_dirty`` is the OR of theirs. After an invalidating snoop the state is
+``resp`` is the largest ``resp`` among the answers, as numbers. If any answer
+has ``pass_dirty`` 1, the block sends no response (see Dirty data on a host
+snoop). After an invalidating snoop the state is
 I. After a sharing snoop agents that answered I leave the set and a U state
 becomes S.
 
@@ -453,6 +479,16 @@ double-bit error counts in ``ECC_UE``, is logged in ``ERR_LOG`` if it is empty,
 sets ``STATUS.poisoned`` and so broadcast mode, and the request that met it is
 served in broadcast mode. Software recovers by flushing the cluster, running
 the initialization walk and enabling the directory again.
+
+An AXI write error response to a spill means that the line's DRAM byte may
+still show fewer holders than the agents that hold the line. It is counted as
+an uncorrectable directory error: it is logged in ``ERR_LOG`` if that is empty
+(type 3), and it sets ``STATUS.poisoned``, and so broadcast mode, in the cycle
+in which the response is accepted, before the spill counts as answered for the
+spill fence. Every fill that passes the fence after it is therefore served in
+broadcast mode and is taken as all 16 agents. A DRAM byte with bad parity, or
+a fill with an AXI read error response, is taken as all 16 agents in state S
+and logged, without broadcast mode.
 
 Resets
 ------
