@@ -234,8 +234,9 @@ agent that passed the data answers the block with ``pass_dirty`` 1.
 
 When any answer to a host snoop has ``pass_dirty`` 1, the block sends no
 response flit for that snoop: the cluster's SnpRespData is the only response
-that the host receives. The transaction ends, and the snoop's queue entry and
-credit are freed, once every target has answered. When no answer has
+that the host receives. The transaction ends once every target has answered.
+The snoop's queue entry and credit are freed as for any other snoop, when the
+snoop leaves the queue. When no answer has
 ``pass_dirty`` 1, the block sends one SnpResp as below, so the host always
 receives exactly one response for each snoop. For a snoop sent for an
 accelerator request (``host`` 0), ``pass_dirty`` means only that the agent's

@@ -55,9 +55,9 @@ bypasses the reset synchronizers and holds the clock-domain handshake idle.
 Every register group with a load enable is clock gated through the clock gate
 wrapper (ICGx1, with its test enable on ``scan_en``). This covers the PFT
 entries, tracker entries, bank queue entries, skid buffers, the write-back
-registers and the ring registers. At PFT_ENTRIES 32 the core holds 205 gates
+registers and the ring registers. At PFT_ENTRIES 32 the core holds 206 gates
 and the other units 62. Each PFT entry adds three gates in the core and one in
-the spill and fill engine, so at 24 entries the counts are 181 and 54.
+the spill and fill engine, so at 24 entries the counts are 182 and 54.
 
 Clock tree
 ~~~~~~~~~~
@@ -406,15 +406,33 @@ register, and from there to the spill queue, lowest bank first. An install
 waits only while that register is full. The rest of the slot list is then
 replayed in order, each as an ordinary lookup.
 
+An install is issued, like every replay, only while the bank has a free tracker
+entry for it and for each lookup in the lookup and result stages. In its lookup
+stage the pinned ways are those of the entries that were valid at its issue, of
+the entry that the lookup then in the result stage allocated, and of the lookup
+now in the result stage. Because the install found a free entry for itself as
+well, these are at most three ways, and a victim is always left among the four.
+Contended lines that keep taking the bank's tracker entries therefore cannot
+leave an install without a victim. Only an entry allocated in broadcast mode,
+which names every way of its set, can do so. None is allocated while filtering,
+so the install runs again once that entry frees. The PFT stages filled entries
+first, and a replay in the replay register goes ahead of the bank queue head,
+so a new request takes a freed tracker entry ahead of the install only while
+the bank's spill register is full.
+
 Snoops, completions and errors
 ------------------------------
 
 A host snoop that hits a line with sharers sends one filtered snoop, with a
 16-bit target vector, and allocates a tracker entry. The tracker merges the
-agents' responses into one CHI response to the host. ReadUnique and
-CleanUnique invalidate the other sharers through the same tracker before their
-completion is sent. A snoop whose entry shows no sharer is answered without a
-filtered snoop.
+agents' responses into one CHI response to the host. The filtered snoop also
+carries the host's ``txn_id`` and ``src_id``, which the output stage reads
+from the tracker entry named by the head of each result queue as it loads the
+snoop register. When an answer passes dirty data, the cluster responds to the
+host itself, so the tracker sends no response and the entry is marked as sent
+with the last answer. ReadUnique and CleanUnique invalidate the other sharers
+through the same tracker before their completion is sent. A snoop whose entry
+shows no sharer is answered without a filtered snoop.
 
 When an agent answers a sharing snoop with I, the tracker issues a sharer
 correction before the entry frees. It is a read-modify-write lookup of the
@@ -433,7 +451,15 @@ spill is made in broadcast, so the poisoned way is never a victim and never
 spilled before software flushes the cluster and runs a new initialization
 walk. In broadcast, host snoops go to all 16 agents and unique requests
 invalidate all 15 others. A DRAM byte with bad parity, or a fill with an AXI
-error response, is taken as all 16 agents and logged.
+read error response, is taken as all 16 agents and logged.
+
+A spill whose write response is an error leaves a DRAM byte that may list too
+few agents. The registers set ``poisoned`` on the edge that accepts the
+response, the same edge that counts the spill as answered for the fence, so
+broadcast mode holds in every bank from the next cycle, the first in which the
+fence can pass. A fill released in that cycle leaves the replay register nine
+cycles later at the earliest (read address, read data, return queue, staging
+and slot read), so it is served in broadcast.
 
 Spill and fill engine
 ---------------------
@@ -444,7 +470,9 @@ queue position at its acceptance and passes the fence once every spill up to
 that position has its write response. A read ID is not issued again until the
 last beat of the earlier burst with that ID has arrived. A write response
 other than OKAY keeps its spill queue slot from reuse until the line has been
-read back from the spill macro for ``ERR_LINE``. ``mem_bready`` and
+read back from the spill macro for ``ERR_LINE``. The error takes ``ERR_LOG`` in
+the cycle of the response, and register accesses wait for the few cycles until
+its line and bank are written. ``mem_bready`` and
 ``mem_rready`` are held low while the initialization walk runs.
 
 Ring node

@@ -73,7 +73,7 @@ core.
 
 Host responses, to ``sdir_host_link``, which adds the opcode and node ID:
 ``hrsp_valid``, ``hrsp_ready``, ``hrsp_txn_id[11:0]``, ``hrsp_tgt_id[10:0]``,
-``hrsp_resp[1:0]``, ``hrsp_pass_dirty``.
+``hrsp_resp[1:0]``. The response flit's ``pass_dirty`` bit is always 0.
 
 Accelerator requests, from the two request skid buffers:
 ``req_valid[1:0]``, ``req_ready[1:0]``, ``req0_data[95:0]``, ``req1_data[95:0]``.
@@ -138,6 +138,15 @@ every spill that it accepted before the fill request has its write response,
 and never issues a read ID again before the last beat of the earlier burst
 with that ID. For a failed spill it reads the line back from the spill macro
 and reports it on ``error_line``.
+
+A failed write response also gives a ``spill_failed`` pulse in the cycle in
+which it is accepted, combinational from the ``mem_b*`` pins, and
+``sdir_regs`` sets ``poisoned`` from it on the same edge that counts the spill
+as answered for the fence. ``spill_failed_traced`` marks the failures whose
+line will follow with ``spill_error``, which are those that arrive while no
+earlier failure is still being read back. Only such a failure takes an empty
+``ERR_LOG``, and its bank and line are filled in when ``spill_error`` arrives.
+Register accesses wait until then.
 
 Register boundary
 -----------------
