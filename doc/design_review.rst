@@ -171,3 +171,68 @@ measured separately by the mutant check.
      - ``scripts/check_floorplan.tcl``, with band and channel density
        reported by the floorplan stage. B0 is judged at global placement.
      - A0 reported (run 3): band 59.3%, channels 8 to 33%; B0 not yet placed
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised six more cases.
+Each held for the plan as written. The table gives how the specification and
+the RTL answer it and the directed case of the ``review`` run that shows it.
+Cases 1, 2, 4 and 5 pass on the RTL as it was before the review, and each was
+also seen to fail on a copy of the RTL with the rule removed. Cases 3 and 6
+failed on that RTL and pass since the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 34 17 12
+
+   * - No.
+     - Failing case in the plan
+     - Answer
+     - Covered by
+     - Status
+   * - 13
+     - ReadShared to a line that another agent holds in U completes without a
+       snoop, in broadcast and in filtering mode, so the owner keeps write
+       permission beside a new sharer.
+     - The specification sends SnpShared to the owner, and in broadcast to
+       the 15 other agents, before the completion.
+     - review case 1
+     - already handled
+   * - 14
+     - A queued request overtakes an older request to the same line that
+       parked behind a lookup in the result stage, because only misses check
+       the lines allocated since arrival.
+     - Tags of queued and issued requests are updated in the cycle an entry
+       is allocated, so the later request joins the entry's slot list.
+     - review case 2
+     - already handled
+   * - 15
+     - A host snoop that finds dirty data has no way to return it, since the
+       block has only a response channel.
+     - The cluster returns the data in its own SnpRespData with the snoop's
+       identifiers, which the filtered snoop now carries, and the block then
+       sends no response.
+     - review case 3
+     - fixed
+   * - 16
+     - A lookup issues with every tracker entry in use and has nowhere to go
+       in the result stage.
+     - The issue rule counts free tracker entries of the bank against every
+       lookup in flight, heads, replays and installs alike.
+     - review case 4
+     - already handled
+   * - 17
+     - Contended lines pin every way of a set, so a fill install never finds
+       a victim while the traffic lasts.
+     - An install issues only with a free tracker entry of its bank, so at
+       most three of the bank's four entries can pin a way at its lookup.
+     - review case 5
+     - already handled
+   * - 18
+     - A spill write that fails leaves a DRAM byte with fewer holders than
+       the agents that hold the line, and a later fill hides them.
+     - A write error sets ``STATUS.poisoned``, and so broadcast mode, before
+       the spill fence counts the write as answered.
+     - review case 6
+     - fixed

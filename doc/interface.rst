@@ -464,6 +464,11 @@ snoop queue and skid buffers, requests presented in the same cycle take that
 order. Between lines the order of transactions, snoops, completions and
 responses is free.
 
+Every accepted request and host snoop is answered as long as the agents answer
+their snoops and the outputs are accepted, whatever other traffic the ports
+carry. Contention for the lines of one set delays a fill's install only until a
+tracker entry of its bank frees.
+
 When two agents race for one line, the one ordered first is completed first,
 and the second one's snoops then reach it after its completion (for example
 ReadUnique from agents 3 and 7 in one cycle on ports 0 and 1: agent 3 is
