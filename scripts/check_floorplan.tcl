@@ -279,13 +279,14 @@ if {[catch {
     result [expr {$min_layer >= 1 && $max_layer <= 7}] "signal routing layers $min_layer to $max_layer (M1 to M7 allowed)"
     foreach supply {VDD VSS} {
         set net [$block findNet $supply]
-        set top 0
+        set levels {}
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
                 if {[$box isVia]} continue
-                set top [expr {max($top, [[$box getTechLayer] getRoutingLevel])}]
+                dict set levels [[$box getTechLayer] getRoutingLevel] 1
             }
         }
+        set top [tcl::mathfunc::max 0 {*}[dict keys $levels]]
         set pin_layers {}
         foreach bterm [$net getBTerms] {
             foreach pin [$bterm getBPins] {
@@ -295,7 +296,8 @@ if {[catch {
             }
         }
         set pin_layers [lsort -unique $pin_layers]
-        result [expr {$top == 9 && $pin_layers eq "M9"}] "$supply grid reaches routing level $top, supply pins on [join $pin_layers ,] (M9)"
+        result [expr {$top == 9 && [dict exists $levels 8] && $pin_layers eq "M9"}] \
+            "$supply grid on routing levels [join [lsort -integer [dict keys $levels]] ,], supply pins on [join $pin_layers ,] (straps on M8 and M9, pins on M9)"
     }
 } message]} {
     puts "FAIL the check could not run: $message"
