@@ -525,17 +525,26 @@ scan-inserted netlist. Utilization is S over the core area less the macro area
 and is 48% in A0. This is the project's own figure and not the sign-off
 command's ``utilisation_pct``, which counts the macros.
 
-The core area is M + S / 0.48, with M = 12,094 um2 of macros. The estimate of
-S is about 6,500 um2, which gives about 25,600 um2, or 189 x 135 um at 1.4:1.
-This outline is an estimate until S is measured. The first synthesis gave S
-of about 10,337 um2 at PFT_ENTRIES 32, well above the estimate, so the outline
-and the density and pin figures below are derived again from the netlist at 24
-entries when the outline is fixed.
+The core area is M + S / 0.48, with M = 12,094.3 um2 of macros. The RTL is
+frozen at the netlist of commit a2b4578 (PFT_ENTRIES 24), and from then on an
+RTL change needs a reason from a report, a review or a failing test. Its
+scan-inserted netlist has 67,121 cells and S = 9,971.6 um2, as measured by the
+floorplan stage (run 6). The outlines follow from it.
 
-B0 removes 6% of the width, about 11.4 um, and is 178 x 135 um. With the same
-cells its utilization is S / (0.94 A - M), where A is the A0 core area, about
-54%. It stays within the 55%
-allowed for B0 whenever S is above about 5,180 um2.
+=================================  ======================  ======================
+Figure                             A0                      B0
+=================================  ======================  ======================
+Core area from M + S / 0.48        32,868 um2              30,857 um2
+Core (um)                          214.326 x 153.360       201.207 x 153.360
+Die (um)                           218.646 x 157.680       205.527 x 157.680
+Aspect ratio of the die            1.387                   1.303
+S over core less macros            48.0%                   53.1%
+=================================  ======================  ======================
+
+The core height is a whole number of 0.27 um rows and the width is set for
+1.4:1, so the A0 core area is 32,869 um2. B0 keeps the height and removes
+6% of the die width, 13.119 um, from the east side. Its utilization is
+S / (0.94 A - M) with the same cells, within the 55% allowed for B0.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -99,3 +99,24 @@ reason = "a spill is one aligned 16-byte beat with ID 0"
 what = "unread_input"
 names = ["mem_bid"]
 reason = "every spill write uses ID 0, so the response ID carries nothing"
+
+# A0 outline, fixed at RTL freeze from S = 9,971.6 um2 at 48% utilization and 1.4:1
+[[goal]]
+figure = "die_width_um"
+min = 218.64
+max = 218.65
+
+[[goal]]
+figure = "die_height_um"
+min = 157.67
+max = 157.69
+
+[[goal]]
+figure = "core_width_um"
+min = 214.32
+max = 214.33
+
+[[goal]]
+figure = "core_height_um"
+min = 153.35
+max = 153.37
