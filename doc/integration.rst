@@ -115,8 +115,9 @@ of the agents that can hold its line.
 After an uncorrectable error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An uncorrectable ECC error sets ``STATUS.poisoned`` and puts the directory in
-broadcast mode, where it stays correct. Software recovers as follows:
+An uncorrectable ECC error, or an AXI write error on a spill, sets
+``STATUS.poisoned`` and puts the directory in broadcast mode, where it stays
+correct. Software recovers as follows:
 
 #. Read ``ERR_LOG``, ``ERR_LINE_LO``, ``ERR_LINE_HI`` and ``ECC_UE`` for the
    record, then write 1 to ``ERR_LOG[0]`` to clear the log.
@@ -125,6 +126,14 @@ broadcast mode, where it stays correct. Software recovers as follows:
    ``CTRL.enable``. The walk clears ``poisoned``.
 
 Correctable errors need no action. They are counted in ``ECC_CE``.
+
+Dirty data on host snoops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's port logic must return dirty data found by a host snoop to the
+host in its own SnpRespData, with the ``txn_id`` and ``src_id`` that the
+filtered snoop carries, and must report the agent's answer with ``pass_dirty``
+set. The block then sends no SnpResp for that snoop.
 
 Pins and outline
 ----------------
@@ -138,11 +147,11 @@ Pins                                          Edge   Rule
 ``ring_*``, ``scan_*``, ``test_mode``         east   any position
 ============================================  =====  =======================================
 
-The A0 outline is estimated at about 189 x 135 um, and is fixed at RTL freeze
-from the measured cell area.
+The A0 die is 218.646 x 157.680 um (core 214.326 x 153.360 um), fixed at RTL
+freeze from the measured cell area.
 
 For B0 the neighbouring L2 slice takes a full-height strip of 6% of the width
-from the east side, so B0 is about 178 um wide. West, north and south pins keep
+from the east side, so the B0 die is 205.527 x 157.680 um. West, north and south pins keep
 their A0 coordinates and layers, and B0 is checked against A0 for them. East
 pins move with the new edge and keep their order along it. No macro lies in the
 strip, so the macro positions are the same in both revisions. The 84.6% rule
