@@ -3,12 +3,13 @@ Runs
 
 Each row is one run of the flow on the RTL as committed at the time. Slack is
 setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on
-the SRAM macros and 33 ps of setup uncertainty, on ideal clocks and wire
-estimates from placement. SRAM timing rests on the kit's typical-only view, so
-every slack here is an estimate. Hold, overflow and DRC are not measured
-before the clock tree and routing. Cells count the standard cells of the
-stage's netlist or database (taps and end caps aside), and area is their area
-without the macros (run 2 gives the placer's movable area, taps included).
+the SRAM macros and 33 ps of setup uncertainty. Up to run 5 it is read on ideal
+clocks and wire estimates from placement. From run 6 on it is read on the
+built tree with the slow and fast corners loaded, and hold is the worst hold
+slack of either corner. SRAM timing rests on the kit's typical-only view, so
+every slack here is an estimate. Cells count the standard cells of the stage's
+netlist or database (taps and end caps aside), and area is their area without
+the macros (run 2 gives the placer's movable area, taps included).
 
 ====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
 Run   Change                          Stage         WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Cells       Area (um2)
@@ -18,6 +19,8 @@ Run   Change                          Stage         WNS (ps)  TNS (ps)     Hold 
 3     PFT 24, scan and reset fixes    placement     +2.1      0            n/a     n/a       n/a    68,547      10,417
 4     plain global placement          placement     -45.3     -2,101       n/a     n/a       n/a    70,926      10,687
 5     snoop response register         placement     +0.7      0            n/a     n/a       n/a    68,524      10,399
+6     first clock tree, run 5 RTL     clock tree    -162.6    -10,572      -82.4   n/a       n/a    n/a         n/a
+7     frozen RTL, repair after tree   tree repair   -25.5     -193         -29.3   n/a       n/a    79,697      11,428
 ====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
 
 Records:
@@ -27,3 +30,5 @@ Records:
 - ``003-placement-met.rst``: placement meets timing
 - ``004-plain-global-placement.rst``: plain global placement for CI
 - ``005-placement-current.rst``: placement of the current RTL
+- ``006-clock-tree.rst``: the SRAM clock pins on the tree, and the result queues
+- ``007-repair-after-tree.rst``: bounded setup and hold repair after the tree

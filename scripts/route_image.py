@@ -1,0 +1,20 @@
+#!/usr/bin/env python3
+import sys
+
+import klayout.lay as lay
+
+
+def main(gds_path, layer_properties, png_path, width=1600):
+    view = lay.LayoutView()
+    view.load_layout(gds_path)
+    view.load_layer_props(layer_properties)
+    view.max_hier()
+    view.zoom_fit()
+    layout = view.active_cellview().layout()
+    box = layout.top_cell().dbbox()
+    height = int(width * box.height() / box.width())
+    view.save_image(png_path, width, height)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2], sys.argv[3])
