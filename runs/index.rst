@@ -9,7 +9,8 @@ built tree with the slow and fast corners loaded, and hold is the worst hold
 slack of either corner. SRAM timing rests on the kit's typical-only view, so
 every slack here is an estimate. Cells count the standard cells of the stage's
 netlist or database (taps and end caps aside), and area is their area without
-the macros (run 2 gives the placer's movable area, taps included).
+the macros (run 2 gives the placer's movable area, taps included). The DRC
+column of run 8 is the detailed router's count after its first pass.
 
 ====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
 Run   Change                          Stage         WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Cells       Area (um2)
@@ -21,6 +22,7 @@ Run   Change                          Stage         WNS (ps)  TNS (ps)     Hold 
 5     snoop response register         placement     +0.7      0            n/a     n/a       n/a    68,524      10,399
 6     first clock tree, run 5 RTL     clock tree    -162.6    -10,572      -82.4   n/a       n/a    n/a         n/a
 7     frozen RTL, repair after tree   tree repair   -25.5     -193         -29.3   n/a       n/a    79,697      11,428
+8     first full pass, frozen RTL     global route  -178.3    -74,410      -29.0   0         37,573  79,783      11,448
 ====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
 
 Records:
@@ -32,3 +34,5 @@ Records:
 - ``005-placement-current.rst``: placement of the current RTL
 - ``006-clock-tree.rst``: the SRAM clock pins on the tree, and the result queues
 - ``007-repair-after-tree.rst``: bounded setup and hold repair after the tree
+- ``008-first-full-pass.rst``: the frozen RTL through global route, and the
+  first pass of the detailed router
