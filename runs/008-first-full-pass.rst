@@ -54,17 +54,21 @@ The first pass of the detailed router took 62 minutes on 12 threads and left
    [INFO DRT-0199]   Number of violations = 37573.
    [INFO DRT-0195] Start 1st optimization iteration.
 
-The count rose through the second half of the die, where the band holds the
-tracker, the spill and fill engine and the ring node east of the macro rows
-at the highest density. The second pass ran at about a tenth of the die every
-four minutes. At that rate the router would not have finished in time for a
-sign-off run in the same session, and the run was stopped there.
+The second pass ran at about a tenth of the die every six minutes, so the
+router would not have finished in time for a sign-off run in the same session,
+and the run was stopped there. The cause of the count is not found yet. After
+global route the band is at 66.2% of its rows (64.7, 65.6 and 68.4% in its
+west, middle and east thirds), the logic east of the macro rows at 62.4%, and
+the channels at 5.5 to 44.9%, so density alone does not explain it. The
+router's own report of the violations by rule and layer comes only at its
+fifth pass. That report and a router run on a window of the die are the next
+steps.
 
 .. image:: images/global_route.png
 
 The picture shows the database after global route, coloured by unit as in
-run 5. The logic east of the macro rows is packed to the core edge, while the
-channels between the macro pairs stay sparse.
+run 5. Much of the logic stands east of the macro rows, in the part of the
+band that B0 narrows, while the channels between the macro pairs stay sparse.
 
 Checks run on this netlist
 --------------------------

@@ -104,8 +104,9 @@ scan shift and reset simulations pass on the placed netlist in CI.
 
 Known weaknesses:
 
-- Detailed routing leaves 37,573 violations after its first pass. The logic
-  east of the macro rows is packed to the core edge (run 8).
+- Detailed routing leaves 37,573 violations after its first pass, with the
+  band at 66% after global route and no overflow. The cause is not found yet
+  (run 8).
 - Setup fails by 25.5 ps after the tree on placement estimates. The clock
   gates' clock pins arrive up to 195 ps before the registers, so every enable
   path loses that much. The tracker's status gates, whose enables follow the
