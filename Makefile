@@ -49,16 +49,21 @@ images: $(SDIR_BUILD)/place.odb
 	LAYOUT_ODB=$< LAYOUT_BOXES=build/images/place.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > build/images/boxes.log
 	python3 scripts/layout_image.py build/images/place.boxes runs/images/place.png
 
-# A0 and B0 from the sources to GDS, side by side once A0's floorplan gives B0 its
-# pins, then each one's whole sign-off run and the project's own checks on its
-# routed database and netlist, and the B0 pin check. The own checks run even when
-# sign-off fails.
+# A0 and B0 from the sources to GDS, side by side: B0 takes its pins from A0's
+# floorplan and its chain order from A0's stitched database, and places globally
+# while A0 does. Then each one's whole sign-off run and the project's own checks on
+# its routed database and netlist, and the B0 pin check. The own checks run even
+# when sign-off fails.
 SIGNOFF_B0 := SDIR_REVISION=B0 SDIR_BUILD=$(CURDIR)/build/flow_b0
 signoff:
 	status=0
 	$(MAKE) floorplan
-	$(MAKE) gds > build/make_a0.log 2>&1 & a0=$$!
-	$(MAKE) $(SIGNOFF_B0) gds > build/make_b0.log 2>&1 & b0=$$!
+	$(MAKE) $(SDIR_SCAN_SOURCE) > build/make_a0.log 2>&1 & a0=$$!
+	$(MAKE) $(SIGNOFF_B0) $(CURDIR)/build/flow_b0/global_place.odb > build/make_b0.log 2>&1 & b0=$$!
+	wait $$a0 || { tail -20 build/make_a0.log; exit 1; }
+	wait $$b0 || { tail -20 build/make_b0.log; exit 1; }
+	$(MAKE) gds >> build/make_a0.log 2>&1 & a0=$$!
+	$(MAKE) $(SIGNOFF_B0) gds >> build/make_b0.log 2>&1 & b0=$$!
 	wait $$a0 || { tail -20 build/make_a0.log; exit 1; }
 	wait $$b0 || { tail -20 build/make_b0.log; exit 1; }
 	signoff run $(CONFIG) --out build/signoff/sdir -j $(SIGNOFF_THREADS) > build/signoff_a0.log 2>&1 & a0=$$!
