@@ -167,8 +167,10 @@ found all 898 west, north and south pins on A0's coordinates and layers and the
 120 east pins in A0's order on the new edge, 13.119 um west of A0's.
 
 The two revisions differ only in the outline, the east pins' x coordinate and
-their own placement, scan order, clock tree and routing. Both come from one
-synthesized netlist (67,196 cells after scan insertion).
+their own placement, clock tree, repair buffers and sizes, and routing. Both
+come from one synthesized netlist (67,196 cells after scan insertion), and B0
+takes A0's scan chains register by register, so that each register keeps its
+scan input and the chains' order in test patterns is the same for both.
 
 Clock insertion
 ---------------

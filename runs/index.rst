@@ -64,3 +64,7 @@ Records:
 - ``014-closure-a0.rst``: A0 with every closure change, and its whole sign-off
   run
 - ``015-first-routed-b0.rst``: the first routed B0 and its whole sign-off run
+- ``016-b0-eco-again.rst``: run 15's routed B0 through the ECO with its second
+  slew repair, and its whole sign-off run
+- ``017-clock-gates-at-the-tree.rst``: delay moved in front of the clock gates
+  and the gates sized to their nets, judged at A0's tree and tree repair
