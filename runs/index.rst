@@ -68,3 +68,6 @@ Records:
   slew repair, and its whole sign-off run
 - ``017-clock-gates-at-the-tree.rst``: delay moved in front of the clock gates
   and the gates sized to their nets, judged at A0's tree and tree repair
+- ``018-release-signoff.rst``: ``make signoff`` on a clean clone, both
+  revisions from the RTL to GDS with their sign-off and ``--release`` runs;
+  the release 1.0 figures

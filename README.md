@@ -9,19 +9,23 @@ that race them, and evicted entries are spilled in a compressed byte form to a
 directory region in DRAM over an AXI4 master. The block runs at 900 MHz on
 ASAP7, with a 100 MHz register ring.
 
-![routed A0, M2 to M7](runs/images/routed.png)
+![routed A0 of run 18, M2 to M7](runs/images/routed_a0_run18.png)
 
 The RTL was frozen at commit a2b4578 and changed once since, at commit a92ab56,
 for a review finding: a fill with a DRAM parity or AXI read error now poisons
-the directory (`doc/design_review.rst`, finding 19). Both revisions are
-routed and streamed to GDS from one flow: A0 in run 14 and B0 in run 15.
-Neither is signed off. The whole sign-off run of each ends SIGNOFF FAIL. For
-A0, 23 checks pass; routing and IR drop meet their limits but failed on rows
-of `signoff/pending` that no longer applied (removed since), and setup slack,
-data slew and the clock checks (one port register 62.2 ps late against 55.6,
-and clock slew) stay open. For B0, 25 checks pass, and setup and hold slack,
-clock skew and slew, data slew and the frozen comparison fail. Every failing
-item is listed in `signoff/pending` with its figure and cause.
+the directory (`doc/design_review.rst`, finding 19). Release 1.0 (tag `v1.0`)
+reports `make signoff` run on a clean clone of commit a2877ca (run 18), which
+built A0 and B0 from the RTL to GDS with one flow. Later commits change only
+records, documents and `signoff/pending`.
+
+Neither revision is signed off. In run 18 A0 passed 25 checks and B0 24, and
+both sign-off runs ended SIGNOFF FAIL: each still held rows of
+`signoff/pending` for items that now pass (A0's port-register skew; B0's hold,
+port-register skew and frozen logic), and B0's recorded wire length predated
+its new scan order. The rows are removed and the figures recorded again (see
+Status). What stays open on both is setup slack, data slew and clock slew at
+TT, each in `signoff/pending` with its figure, cause and attempts. The
+`--release` runs fail on those items.
 
 ## RTL freeze
 
@@ -43,25 +47,25 @@ test.
 
 ## Targets
 
-| Target | Limit | A0 (run 14, commit bc2a82f) | B0 (run 15, commit 1aa3d39) |
+| Target | Limit | A0 (run 18, commit a2877ca) | B0 (run 18, commit a2877ca) |
 |---|---|---|---|
-| Directory clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack -72.0 ps in `func` at SS, 36 of 25,015 endpoints, TNS -0.860 ns; `shift` meets (an estimate where a path touches an SRAM, whose view is typical only) | setup slack -39.3 ps in `func` at SS, 54 of 25,014 endpoints, TNS -0.652 ns, worst on a tracker status gate's enable |
-| Hold | 8 ps uncertainty, SS and FF | met in both modes at every corner, worst +1.2 ps | -8.7 ps at FF on 2 scan-in pins, TNS -14.3 ps |
-| Data slew | 0.32 ns | 6 pins over at SS, worst 0.341 ns | 30 pins over at SS, worst 0.476 ns on one 90 um enable net |
-| Clock at port registers | within 30 ps of the mean (sign-off's bar is 55.6 ps) | 1 of 1,575 port registers beyond 55.6 ps, 62.2 ps late; 7 of 2,262 beyond 30 ps by `port-skew` | 27 of 1,573 port registers beyond 55.6 ps, worst 80.7 ps late |
-| Clock slew at TT | 60 ps | 51 pins over, worst 84.1 ps | 44 pins over, worst 89.7 ps |
+| Directory clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack -73.2 ps in `func` at SS, 27 of 25,015 endpoints, TNS -0.524 ns, worst from bank 1's queue into bank 0's arrival tags (run 14: -72.0 ps, TNS -0.860 ns); `shift` meets (an estimate where a path touches an SRAM, whose view is typical only) | setup slack -46.4 ps in `func` at SS, 63 of 25,014 endpoints, TNS -1.356 ns, worst into bank 0's SRAM address (run 15: -39.3 ps) |
+| Hold | 8 ps uncertainty, SS and FF | met in both modes at every corner, worst +3.6 ps | met, worst +2.0 ps (run 15: -8.7 ps) |
+| Data slew | 0.32 ns | 6 pins over at SS, worst 0.334 ns | 50 pins over at SS, worst 0.493 ns on a 106 um net between two repair buffers |
+| Clock at port registers | within 30 ps of the mean (sign-off's bar is 55.6 ps) | met: worst 21.1 ps from the mean by `port-skew`, none of 2,262 beyond 30 ps | within sign-off's bar (54.8 ps); 732 of 2,262 beyond 30 ps by `port-skew`, worst 54.7 ps |
+| Clock slew at TT | 60 ps | 44 pins over, worst 94.2 ps | 52 pins over, worst 139.5 ps |
 | Snoop hit, host snoop in to filtered snoop out | at most 7 cycles | 6 cycles (bench) | 6 cycles (bench) |
 | Lookups on bank-spread traffic | at least 2 a cycle | 2.000 (1.49 on random banks, 1.76 with 5% misses) | the same netlist |
 | Port budgets | host 722 ps, acc 555 ps, mem 444 ps, ring 5 ns | the SDC meets them (sign-off `sdc`); their paths are in the setup figure | as A0 |
-| Utilization | A0 48%; B0 at most 55% | S 47.9% of the core less macros; 54.4% with the placed cells (11,303 um2) | S 53.0%; 60.1% with the placed cells (11,283 um2) |
+| Utilization | A0 48%; B0 at most 55% | S 47.9% of the core less macros; 53.6% with the placed cells (11,137 um2) | S 53.0%; 59.2% with the placed cells (11,112 um2) |
 | Outline | A0 about 1.4:1; B0 6% narrower | die 218.646 x 157.680 um, 1.387:1 | die 205.527 x 157.680 um, 1.303:1 |
 | North and south pins | A0 west 84.6%, B0 west 90% of the edge | end at 66.61% of the edge | end at 70.86% of the edge; B0 pin check passes |
-| SLVT share | at most 32% of cells | 10.4% of 76,622 cells | 10.3% of 76,710 cells |
+| SLVT share | at most 32% of cells | 10.2% of 76,557 cells | 10.3% of 76,281 cells |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps on M8 and M9, pins on M9 | the same |
-| Static IR drop | at most 2% per rail | VDD 0.97%, VSS 1.42% | VDD 0.95%, VSS 1.41% |
-| Routing and DRC | no violation | sign-off `routing` and the kit's deck pass; the ECO's detailed router itself ended with 180 violations after rerouting every net | no routing violation; the kit's deck passes on 68 of 336 windows |
-| Size | about 50,000 cells, 20 SRAMs | 67,196 cells after synthesis, 76,622 routed; 20 SRAMs | 76,710 routed |
-| Power | none given | 137.1 mW on the workload at 900 MHz (SRAMs as their Liberty and stated figures give) | 137.1 mW |
+| Static IR drop | at most 2% per rail | VDD 0.96%, VSS 1.42% | VDD 0.97%, VSS 1.41% |
+| Routing and DRC | no violation | sign-off `routing` passes (no short, no rule violation) and the kit's deck passes on 71 of 352 windows; the ECO's detailed router itself ended with 3,457 violations after rerouting every net | sign-off `routing` passes and the kit's deck passes on 68 of 336 windows; the ECO's router ended with 2,716 |
+| Size | about 50,000 cells, 20 SRAMs | 67,196 cells after synthesis, 76,557 routed; 20 SRAMs | 76,281 routed |
+| Power | none given | 137.1 mW on the workload at 900 MHz (SRAMs as their Liberty and stated figures give) | 137.2 mW |
 
 ## Building
 
@@ -79,7 +83,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Rumur.
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, each redone when the content of its inputs changes |
 | `make signoff` | A0 and B0 from the sources to GDS side by side, `signoff run` of `signoff/sdir.toml` and `signoff/sdir_b0.toml` with every check, and on each routed revision `check-layout`, `scan-shift`, `reset-xsim` and `port-skew`, with `check-b0-pins` on the routed B0 |
 | `make handoff` | the hand-off views of both revisions under `build/handoff` (see `doc/integration.rst`) |
-| `make SDIR_REVISION=B0 ...` | any flow target for B0, in `build/flow_b0`, from A0's netlist and A0's floorplan pins |
+| `make SDIR_REVISION=B0 ...` | any flow target for B0, in `build/flow_b0`, from A0's netlist, A0's floorplan pins and A0's scan chains |
 | `make check-b0-pins` | B0's pins against A0's: west, north and south pins keep name, coordinates and layer, east pins keep order and layer on the new edge (with `SDIR_REVISION=B0`) |
 | `make port-skew` | clock arrival of the port registers of the routed database against the register mean (a report) |
 | `make check-floorplan`, `make check-layout` | the project's floorplan, pin, scan, Vt and layer rules on the placed or the routed database |
@@ -109,46 +113,55 @@ the hand-off views. `make verify` passes: the bench passes 16 of 16 items,
 coverage meets the 90% bars for lines and branches, and the mutant check
 catches 29 of 30 over all modules and 20 of 20 in control logic.
 
-The whole sign-off run on the routed A0 (run 14, `runs/signoff.csv`) passed
-23 checks, among them equivalence and the RTL comparison of the final netlist,
-gate simulation of both netlists (24 of 24), crossings, structure, LVS, the
-kit's DRC deck, power, the grid, the SDC and hold in every mode at every
-corner. Routing and IR drop met their limits but failed on stale rows of
-`signoff/pending`, since removed. It failed setup slack (-72.0 ps), data slew (6 pins),
-the port-register skew (one register 62.2 ps late against 55.6 ps) and clock
-slew (84.1 ps at TT), each in `signoff/pending`. B0 (run 15) passed 25 checks
-and failed setup (-39.3 ps), hold (-8.7 ps on two scan inputs), data slew,
-port-register skew, clock slew and the frozen logic comparison, which counts
-the re-stitched scan chains. The project's own `check-layout`, `scan-shift`,
-`reset-xsim` and `port-skew` pass or report on both routed databases, and
-`check-b0-pins` passes on the routed B0.
+`make signoff` on a clean clone of commit a2877ca (run 18) built both
+revisions, ran both sign-off runs and the project's own checks. The kernel
+stopped A0's sign-off run for want of memory when a `--release` run was
+started beside it; it was run again on the same databases with the same
+command. A0 passed 25 checks and B0 24, among them equivalence and the RTL
+comparison of the final netlist, gate simulation of both netlists (24 of 24),
+crossings, structure, LVS, routing, the kit's DRC deck on the sampled
+windows, power, IR drop, the grid, the SDC and hold in every mode at every
+corner; B0 also passed its frozen comparison with A0 (logic and pin order).
+Both ended SIGNOFF FAIL, on rows of `signoff/pending` with nothing under them
+(A0's port-register skew; B0's hold, port-register skew and frozen logic) and,
+for B0, on the recorded wire length, which predated B0's new scan order. The
+open items are setup slack, data slew and clock slew at TT on both. With the
+rows removed, the sign-off runs on the same databases with `--record` ended
+@FINAL@. The `--release` runs ended SIGNOFF FAIL on the same items, since a release run fails every open item. The project's own checks pass
+on both routed databases: `check-layout`, `scan-shift` (9 chains),
+`reset-xsim`, `port-skew` (a report) and, on B0, `check-b0-pins` (898 west,
+north and south pins on A0's coordinates and layers, 120 east pins in A0's
+order on the new edge).
 
 Known weaknesses:
 
-- Setup misses on both revisions. The worst paths are the tracker status
-  gates' enables, which follow the completion ports' ready within the
-  accelerator budget, while each gate's clock pin arrives about 250 ps before
-  its registers (the gate itself, a nested gate and up to six tree levels);
-  the memory read response into the spill engine's pick registers, and the
-  host link into the arrival tags, follow. Their RTL has not been changed.
-- Global route reads 100 to 120 ps worse than the tree repair's placement
-  estimate, and its own repair of a tenth of the failing endpoints took 50
-  minutes on A0 and lost most of its gain in the detailed placement and
-  reroute that follow it (runs 14 and 15). The routed ECO then recovers by
-  sizing only.
-- The tree repair reads the port budgets against a register chosen before any
-  wire estimate, 42 ps off the mean in run 14. Global route and the later
-  stages read them again.
-- Clock gates of one drive (`ICGx1`) drive long wires to their first tree
-  buffer: up to 359 ps of slew on a status gate's output in B0, and the
-  registers below them arrive late enough to break the port-register skew and
-  the clock slew limits there.
-- A 19-load enable net of tracker entry 0 runs 90 um from its buffer, next to
-  the entry's request gate, to the entry's registers, and keeps slew misses
-  after routing.
-- The routed ECO's detailed route stops with DRT-1231 on a pin of an untouched
-  register next to the moved cells, even after pin access is found again; the
-  stage then routes every signal net again, which takes about 25 minutes.
+- Setup misses on both revisions (run 18). A0's worst paths run from bank 1's
+  queue valid and request kind into bank 0's arrival tags; B0's from bank 0's r_flushed into the SRAM address of ways 2 and 3
+  and from the spill engine's pick byte into the memory read address. Since
+  run 18 the tree puts its delay in front of the clock gates, and the tracker
+  status gates' enables, the worst paths of runs 14 and 15, are no longer
+  among them. The RTL of these paths has not been changed.
+- Global route's repair reaches -75 ps on A0 and -72 ps on B0 (run 18), but
+  after detailed routing the extracted wires read -143 and -89 ps, and the
+  routed ECO recovers only by sizing.
+- B0 takes A0's scan chain order, which crosses B0's own placement: its
+  global routes were 58,578 um longer than in run 15, where B0 stitched its
+  own chains.
+- Clock slew at TT rose from run 14 to run 18 on A0 (84.1 to 94.2 ps, now on
+  an accelerator skid register) and on B0 (89.7 to 139.5 ps, on a tracker
+  entry register whose leaf buffer drives 22.6 fF of wire over 44 um). The
+  clock gates are sized to their output slew at placement estimates, and the
+  cause of the rise is not traced.
+- repair_design runs without a wire-length limit: B0's worst data slew is a
+  two-pin net of 106 um between two of its own buffers, and the enable nets
+  of the tracker entries keep slew misses after routing.
+- The routed ECO's detailed route stops with DRT-1231 on a scan-enable pin of
+  an untouched register, even after pin access is found again; the stage then
+  routes every signal net again on the incremental guides. In run 18 that
+  reroute stayed at 3,457 violations on A0 (2,716 on B0) in its own count for
+  60 passes and took over an hour, while sign-off's routing check found no
+  short and no rule violation and the kit's deck passed on the sampled
+  windows. The difference between the two counts is not explained.
 - The clock balancing aims at the 90th percentile of the register arrivals, so
   the latest tenth stays where the builder put it.
 - The repairer ignores its move limits, so each repair is bounded by the share
@@ -176,7 +189,7 @@ Known weaknesses:
   hits the internal race window is not observed.
 - The flow relaxes `scan_en` by a multicycle in its own session. The
   relaxation rests on the shift-mode timing of the sign-off run, which meets
-  setup and hold on the routed A0 (run 14).
+  setup and hold on both routed revisions (run 18).
 - A fill error poisons the directory two cycles before its entry can replay,
   a margin set by the PFT's staging and slot read. No assertion guards that
   margin if the replay path is shortened. A read beat accepted in the cycle
@@ -192,13 +205,12 @@ Known weaknesses:
 - The review case of a queued Evict and ReadShared from one agent breaks the
   rule that an agent has one request outstanding for a line. The testbench
   runs it anyway, and also in legal variants.
-- B0 stitches its scan chains again in its own placement, so the frozen
-  comparison with A0 finds nearly every register's scan input changed. Keeping
-  A0's chain order in B0 would answer it; B0's scan shift simulation and the
-  equivalence with A0's synthesized netlist pass.
 - Hand-off SDC files refer their port delays to an internal register clock
   pin, and the SPEF of both corners is one extraction, since the kit has one
   set of extraction rules.
-- Release 1.0 is not tagged: neither revision is signed off.
+- Release 1.0 is tagged with neither revision signed off: setup, data slew
+  and clock slew stay open on both, as listed in `signoff/pending`.
 - CI takes longer than the aim of 20 minutes: a clean clone with an empty
-  HOME passed `.ci/run` in 25 minutes at commit cdd639c, beside a sign-off run.
+  HOME passed `.ci/run` in 25 minutes at commit cdd639c beside a sign-off run,
+  and in 77 minutes at commit 2014ffb at low priority beside both flows of
+  run 18.
