@@ -173,7 +173,7 @@ rows of ``signoff/pending`` of commit a2877ca:
 .. code-block:: text
 
    SIGNOFF FAIL sdir_b0 (not signed off): 24 passed; failed: frozen, slack, clocks, electrical, record
-   @A0RELEASE@
+   SIGNOFF FAIL sdir (not signed off): 25 passed; failed: slack, clocks, electrical
 
 In a release run an open item fails, so both end on the misses listed above.
 
@@ -186,8 +186,11 @@ the same databases (``runs/signoff.csv`` holds what they recorded):
 
 .. code-block:: text
 
-   @FINALA0@
-   @FINALB0@
+   SIGNOFF OPEN sdir (not signed off): 24 passed; open: slack, clocks, electrical
+   SIGNOFF OPEN sdir_b0 (not signed off): 25 passed; open: slack, clocks, electrical
+
+Every item that fails is now on the list, with the figures above. Neither
+revision is signed off.
 
 Hand-off views
 --------------

@@ -22,8 +22,8 @@ Neither revision is signed off. In run 18 A0 passed 25 checks and B0 24, and
 both sign-off runs ended SIGNOFF FAIL: each still held rows of
 `signoff/pending` for items that now pass (A0's port-register skew; B0's hold,
 port-register skew and frozen logic), and B0's recorded wire length predated
-its new scan order. The rows are removed and the figures recorded again (see
-Status). What stays open on both is setup slack, data slew and clock slew at
+its new scan order. With the rows removed and the figures recorded again, the
+sign-off runs on the same databases end SIGNOFF OPEN (see Status). What stays open on both is setup slack, data slew and clock slew at
 TT, each in `signoff/pending` with its figure, cause and attempts. The
 `--release` runs fail on those items.
 
@@ -126,8 +126,11 @@ Both ended SIGNOFF FAIL, on rows of `signoff/pending` with nothing under them
 (A0's port-register skew; B0's hold, port-register skew and frozen logic) and,
 for B0, on the recorded wire length, which predated B0's new scan order. The
 open items are setup slack, data slew and clock slew at TT on both. With the
-rows removed, the sign-off runs on the same databases with `--record` ended
-@FINAL@. The `--release` runs ended SIGNOFF FAIL on the same items, since a release run fails every open item. The project's own checks pass
+rows removed (commit 07c0178), the sign-off runs on the same databases with
+`--record` ended SIGNOFF OPEN: A0 with 24 checks passed, B0 with 25, and
+slack, clocks and electrical open on both (`runs/signoff.csv`). The
+`--release` runs ended SIGNOFF FAIL, since a release run fails every open
+item. The project's own checks pass
 on both routed databases: `check-layout`, `scan-shift` (9 chains),
 `reset-xsim`, `port-skew` (a report) and, on B0, `check-b0-pins` (898 west,
 north and south pins on A0's coordinates and layers, 120 east pins in A0's
