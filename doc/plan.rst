@@ -65,6 +65,51 @@ Clock tree
 ``dir_clk`` enters at the south edge. One tree is balanced over all
 flip-flops and the clock pins of the 20 SRAM macros.
 
+With 5% late and early derates, a setup path pays 5% of its launch branch and
+5% of its capture branch below the point where the two part. Between units
+the branches part near the root, so the derate takes about a tenth of the
+insertion delay from every such path, 40 ps at 400 ps, which is about the
+setup uncertainty. The targets below are at SS unless stated, over the
+flip-flops of ``dir_clk``.
+
+=====================================  ==============================================
+Item                                   Target
+=====================================  ==============================================
+Insertion delay, mean register         400 ps or less (derate cost 40 ps or less)
+Skew, latest less earliest register    40 ps or less; port registers within 30 ps
+                                       of the mean
+Clock transition at TT                 45 ps or less at every clock pin, 15 ps under
+                                       the 60 ps limit for the rise from estimated
+                                       to routed wires
+Leaf                                   up to 15 registers within 30 um (half-perimeter
+                                       of their box), about 16 fF of pins and wire
+Buffers                                BUFx12 SLVT in the tree and at the SRAMs,
+                                       BUFx4 SLVT for balancing delays
+=====================================  ==============================================
+
+A BUFx12 SLVT at TT gives 21 ps of output slew into 23 fF, so the clock slew
+at a leaf is set by the leaf's wire, not by its buffer. The builder leaves a
+gated net of up to 15 registers on one buffer wherever the registers stand,
+so a leaf whose registers span more than 30 um is split after the tree is
+built: the far half gets a copy of the leaf buffer fed from the same net,
+which adds no level.
+
+Each clock gate stands where the placer puts it, beside its enable logic, and
+the builder gives its gated net a tree of its own below it, of two levels
+where the gate has more than about 15 registers. The gated branches are
+therefore the latest, and the other branches are delayed to meet them by
+buffers placed as high in the tree as the latest register below allows, to the
+90th percentile of the arrivals. Gates are not cloned per leaf. The tracker
+entries' registers are not kept together: an entry's 76 registers span about
+140 um of the band, because its fields are written from its bank's pipeline
+and read by the result paths of all four banks. The leaf split holds their
+clock slew.
+
+SLVT buffers took the mean arrival from 480 to 428 ps on A0's placement, and
+hold repair after the tree from 1,691 buffers to 487, since the hold derate
+falls with the insertion delay. The 400 ps target is not met on that
+placement, and the skew there was 71 ps.
+
 The SRAM clock pins are targeted 30 to 60 ps early. The lookup loop starts at
 the SRAM clock, so every picosecond of early arrival is added to the loop (see
 `Bank loop timing`_). The SRAM inputs also need 50 ps of hold at every corner.

@@ -28,11 +28,11 @@ run 18's own B0 databases, on 8 threads as committed:
   dump of every instance (master, location, orientation, status) and every
   connection differs in three registers only, each mirrored the other way:
 
-.. code-block:: text
+  .. code-block:: text
 
-   core.results.result_queue[2].entry[0].item[45]  146232 99360  R0    / MY
-   core.results.result_queue[2].entry[0].item[48]  145638 94500  MY    / R0
-   core.results.result_queue[2].entry[1].item[48]  145422 94230  R180  / MX
+     core.results.result_queue[2].entry[0].item[45]  146232 99360  R0    / MY
+     core.results.result_queue[2].entry[0].item[48]  145638 94500  MY    / R0
+     core.results.result_queue[2].entry[1].item[48]  145422 94230  R180  / MX
 
   The second of the two tree-repair databases matched run 18's in the dump.
 - Global route from the first of them, the one with the three registers
