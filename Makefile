@@ -69,10 +69,10 @@ signoff:
 	signoff run $(CONFIG) --out build/signoff/sdir -j $(SIGNOFF_THREADS) > build/signoff_a0.log 2>&1 & a0=$$!
 	signoff run signoff/sdir_b0.toml --out build/signoff/sdir_b0 -j $(SIGNOFF_THREADS) > build/signoff_b0.log 2>&1 & b0=$$!
 	$(MAKE) SDIR_DFT_ODB=$(SDIR_BUILD)/final.odb check-layout scan-shift reset-xsim || status=1
-	$(MAKE) port-skew || status=1
+	$(MAKE) port-skew clock-tree || status=1
 	$(MAKE) $(SIGNOFF_B0) SDIR_DFT_ODB=$(CURDIR)/build/flow_b0/final.odb check-layout scan-shift reset-xsim || status=1
 	$(MAKE) $(SIGNOFF_B0) SDIR_B0_PINS_ODB=$(CURDIR)/build/flow_b0/final.odb check-b0-pins || status=1
-	$(MAKE) $(SIGNOFF_B0) port-skew || status=1
+	$(MAKE) $(SIGNOFF_B0) port-skew clock-tree || status=1
 	wait $$a0 || status=1
 	tail -3 build/signoff_a0.log
 	wait $$b0 || status=1

@@ -81,11 +81,12 @@ Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Rumur.
 | `make bench`, `make coverage`, `make mutants` | parts of `make verify` |
 | `make model` | the two Rumur models (outside CI, about six minutes) |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, each redone when the content of its inputs changes |
-| `make signoff` | A0 and B0 from the sources to GDS side by side, `signoff run` of `signoff/sdir.toml` and `signoff/sdir_b0.toml` with every check, and on each routed revision `check-layout`, `scan-shift`, `reset-xsim` and `port-skew`, with `check-b0-pins` on the routed B0 |
+| `make signoff` | A0 and B0 from the sources to GDS side by side, `signoff run` of `signoff/sdir.toml` and `signoff/sdir_b0.toml` with every check, and on each routed revision `check-layout`, `scan-shift`, `reset-xsim`, `port-skew` and `clock-tree`, with `check-b0-pins` on the routed B0 |
 | `make handoff` | the hand-off views of both revisions under `build/handoff` (see `doc/integration.rst`) |
 | `make SDIR_REVISION=B0 ...` | any flow target for B0, in `build/flow_b0`, from A0's netlist, A0's floorplan pins and A0's scan chains |
 | `make check-b0-pins` | B0's pins against A0's: west, north and south pins keep name, coordinates and layer, east pins keep order and layer on the new edge (with `SDIR_REVISION=B0`) |
 | `make port-skew` | clock arrival of the port registers of the routed database against the register mean (a report) |
+| `make clock-tree` | the routed tree's insertion delay, skew, clock transition at TT and SS, derate cost on the worst setup paths and leaf sizes (a report) |
 | `make check-floorplan`, `make check-layout` | the project's floorplan, pin, scan, Vt and layer rules on the placed or the routed database |
 | `make scan-shift`, `make reset-xsim` | shift through all nine chains, and the four-state reset simulation, on a netlist written from the database (`SDIR_DFT_ODB` picks it) |
 | `make images` | the layout picture of the placed database |
@@ -99,7 +100,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Rumur.
 | `model/` | Rumur models of the protocol and of one bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
-| `scripts/` | the floorplan and layout rule check, the B0 pin check, the scan shift and reset simulations, the port registers' clock arrival, the fit of layer RC to extracted parasitics, the layout pictures, and the routing of a window of the die to judge routing settings |
+| `scripts/` | the floorplan and layout rule check, the B0 pin check, the scan shift and reset simulations, the port registers' clock arrival, the clock tree report, the worst paths' anatomy, the correlation of global routes with extracted wires and the fit of layer capacitance to it, the layout pictures, and the routing of a window of the die to judge routing settings |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, units, models, design review, integration notes |
 | `runs/` | table of runs, a record of each run that decided something, and `signoff.csv` |
