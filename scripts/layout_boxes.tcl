@@ -6,6 +6,9 @@ puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnit
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master isBlock]} {
         set kind macro
     } elseif {[$master isEndCap] || [string match "TAPCELL*" [$master getName]]} {

@@ -19,7 +19,7 @@ UNITS = [
     (r"^host_link", (200, 40, 40)),
     (r"^(regs|ring_node)", (100, 100, 100)),
 ]
-OTHER = (170, 170, 170)
+OTHER = (200, 200, 200)
 MACRO = (60, 60, 90)
 TAP = (225, 225, 225)
 PIN = (0, 0, 0)
@@ -64,7 +64,9 @@ def main(boxes_path, png_path, pixels_per_micron=4.0):
         elif kind == "tap":
             fill(box, TAP)
         elif kind == "pin":
-            fill(box, PIN)
+            # pins are drawn at least 5 pixels square, so that the pin edges show
+            grow = int(2 / scale)
+            fill((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), PIN)
         else:
             fill(box, colour(name))
 
