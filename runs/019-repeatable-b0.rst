@@ -64,3 +64,27 @@ count (above), so B0 repeats as far as the inputs of each stage repeat.
 
 The detailed router and the ECO were not run twice on B0 here. The repeat of
 run 18 showed both repeating on A0.
+
+Repeat on the release run
+-------------------------
+
+B0's tree, tree repair and global route ran a second time from run 24's
+placement (``place.odb`` of the clean clone, the same file), in a scratch
+folder on 8 threads at low priority beside run 24 itself:
+
+=================================  ==============  ==============
+B0                                 Run 24          Second run
+=================================  ==============  ==============
+tree, ``cts.odb``                  same checksum   same checksum
+tree repair, ``cts_repair.odb``    same checksum   same checksum
+guides                             968,499 um      968,499 um
+global route, before the repair    -96.6 ps        -96.6 ps
+after the repair                   -78.9 ps        -78.9 ps
+TNS after the repair               -3,416.5 ps     -3,416.5 ps
+hold after the repair              -46.3 ps        -46.3 ps
+=================================  ==============  ==============
+
+The two ``global_route.odb`` files differ in bytes but not in content: every
+instance's cell, location and orientation, every connection and every net's
+set of guides are equal.
+

@@ -139,33 +139,34 @@ order on the new edge).
 
 Known weaknesses:
 
-- Setup misses on both revisions (run 18). A0's worst paths run from bank 1's
-  queue valid and request kind into bank 0's arrival tags; B0's from bank 0's r_flushed into the SRAM address of ways 2 and 3
-  and from the spill engine's pick byte into the memory read address. Since
-  run 18 the tree puts its delay in front of the clock gates, and the tracker
-  status gates' enables, the worst paths of runs 14 and 15, are no longer
-  among them. The RTL of these paths has not been changed.
-- Global route's repair reaches -75 ps on A0 and -72 ps on B0 (run 18), but
-  after detailed routing the extracted wires read -143 and -89 ps, and the
-  routed ECO recovers only by sizing.
+- Setup misses on both revisions in run 18. A0's worst class, bank 1's
+  queue into bank 0's arrival tags, came from a cross-bank arc of the arrival
+  stage's tagging, which the RTL no longer has (run 22). B0's worst class, bank
+  0's r_flushed into the address of ways 2 and 3 through the same-cycle
+  broadcast term, and the spill engine's pick byte into the memory read
+  address (logic depth) are not changed.
+- Global route reads long nets light even with the fitted layer capacitance:
+  the estimate counts no vias, and the routed nets have 60% more of them than
+  their guides (run 21). The gap on run 18's worst path is 33.4 ps with the
+  fit, against 68.3 ps with the kit's values.
+- The routed ECO repairs setup by sizing only. With buffering, the incremental
+  global route failed with GRT-0228 and every later repair of the session
+  failed with it (run 20).
+- The ECO's detailed route stops with DRT-1231 on scan pins (SE, SI) of
+  registers whose neighbourhood the ECO did not change, a new pin in each pass
+  (run 20). After two stopped passes every signal net is routed again, which
+  loses the wires that the repairs were timed against.
 - B0 takes A0's scan chain order, which crosses B0's own placement: its
-  global routes were 58,578 um longer than in run 15, where B0 stitched its
-  own chains.
-- Clock slew at TT rose from run 14 to run 18 on A0 (84.1 to 94.2 ps, now on
-  an accelerator skid register) and on B0 (89.7 to 139.5 ps, on a tracker
-  entry register whose leaf buffer drives 22.6 fF of wire over 44 um). The
-  clock gates are sized to their output slew at placement estimates, and the
-  cause of the rise is not traced.
-- repair_design runs without a wire-length limit: B0's worst data slew is a
-  two-pin net of 106 um between two of its own buffers, and the enable nets
-  of the tracker entries keep slew misses after routing.
-- The routed ECO's detailed route stops with DRT-1231 on a scan-enable pin of
-  an untouched register, even after pin access is found again; the stage then
-  routes every signal net again on the incremental guides. In run 18 that
-  reroute stayed at 3,457 violations on A0 (2,716 on B0) in its own count for
-  60 passes and took over an hour, while sign-off's routing check found no
-  short and no rule violation and the kit's deck passed on the sampled
-  windows. The difference between the two counts is not explained.
+  global routes were 58,578 um longer in run 18 than in run 15, where B0
+  stitched its own chains.
+- The clock tree's mean insertion delay is about 480 ps at SS on the current
+  placement, against the 400 ps planned: each gate's net gets a tree of its own
+  below the gate, and every other branch is delayed to meet the gated ones
+  (run 23). Gates are not cloned per leaf, and the registers of a tracker entry
+  spread over 140 um of the band.
+- The clock slew at TT on routed wires has not been measured with the leaf
+  buffers at their registers: run 25 judged the change on placement
+  estimates only.
 - The clock balancing aims at the 90th percentile of the register arrivals, so
   the latest tenth stays where the builder put it.
 - The repairer ignores its move limits, so each repair is bounded by the share
@@ -215,6 +216,6 @@ Known weaknesses:
 - Release 1.0 is tagged with neither revision signed off: setup, data slew
   and clock slew stay open on both, as listed in `signoff/pending`.
 - CI takes longer than the aim of 20 minutes: a clean clone with an empty
-  HOME passed `.ci/run` in 25 minutes at commit cdd639c beside a sign-off run,
-  and in 77 minutes at commit 2014ffb at low priority beside both flows of
-  run 18.
+  HOME passed `.ci/run` in 24 minutes at commit 65d3276, at low priority
+  beside the flows of run 24, and in 25 minutes at commit cdd639c beside a
+  sign-off run.
