@@ -17,27 +17,40 @@ global route, which stopped after the tree repair's figures. Run 12 is the
 repair of run 11's routed database read on its old wires, and run 13 reads
 global route before its repair. From run 14 on, slack and hold are the routed
 ECO's figures on extracted parasitics, and the DRC column is the count that
-the ECO's detailed router ended with.
+the ECO's detailed router ended with. Runs 21 and 22 are analyses of run
+18's databases and have no row of their own. Run 24 stopped in the ECO's route
+when its machine shut down, so its rows read the routed database before the
+ECO, and its DRC column is the count of that detailed route.
 
-====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
-Run   Change                          Stage         WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Cells       Area (um2)
-====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
-1     first synthesis, PFT 32         synthesis     n/a       n/a          n/a     n/a       n/a    80,460      10,337
-2     first placement, PFT 32         global place  -4,168    -4,036,753   n/a     n/a       n/a    80,460      12,636
-3     PFT 24, scan and reset fixes    placement     +2.1      0            n/a     n/a       n/a    68,547      10,417
-4     plain global placement          placement     -45.3     -2,101       n/a     n/a       n/a    70,926      10,687
-5     snoop response register         placement     +0.7      0            n/a     n/a       n/a    68,524      10,399
-6     first clock tree, run 5 RTL     clock tree    -162.6    -10,572      -82.4   n/a       n/a    n/a         n/a
-7     frozen RTL, repair after tree   tree repair   -25.5     -193         -29.3   n/a       n/a    79,697      11,428
-8     first full pass, frozen RTL     global route  -178.3    -74,410      -29.0   0         37,573  79,783      11,448
-9     chains by gate, straps 10.8 um  tree repair   -22.0     -131         +8.1    203       n/a     74,166      n/a
-10    buses spread in name order      global place  -341.2    -15,093      n/a     n/a       n/a     n/a         n/a
-11    buses over SRAM pairs           sign-off      -68.1     -6,654       +4.1    0         2       73,653      11,133
-12    routed ECO sized, on run 11     ECO, no route -26.8     -27          +5.0    n/a       n/a     n/a         n/a
-13    balanced tree, frozen RTL       global route  -205.6    -49,540      -72.1   n/a       n/a     n/a         n/a
-14    A0, fill-error RTL, closure     sign-off      -72.0     -860         +1.5    0         180     76,622      11,303
-15    B0, fill-error RTL              sign-off      -39.3     -652         -8.7    0         0       76,710      11,283
-====  ==============================  ============  ========  ===========  ======  ========  =====  ==========  ==========
+===  ================================  =============  ========  ==========  =====  ========  ======  ======  ==========
+Run  Change                            Stage          WNS (ps)  TNS (ps)    Hold   Overflow  DRC     Cells   Area (um2)
+===  ================================  =============  ========  ==========  =====  ========  ======  ======  ==========
+1    first synthesis, PFT 32           synthesis      n/a       n/a         n/a    n/a       n/a     80,460  10,337
+2    first placement, PFT 32           global place   -4,168    -4,036,753  n/a    n/a       n/a     80,460  12,636
+3    PFT 24, scan and reset fixes      placement      +2.1      0           n/a    n/a       n/a     68,547  10,417
+4    plain global placement            placement      -45.3     -2,101      n/a    n/a       n/a     70,926  10,687
+5    snoop response register           placement      +0.7      0           n/a    n/a       n/a     68,524  10,399
+6    first clock tree, run 5 RTL       clock tree     -162.6    -10,572     -82.4  n/a       n/a     n/a     n/a
+7    frozen RTL, repair after tree     tree repair    -25.5     -193        -29.3  n/a       n/a     79,697  11,428
+8    first full pass, frozen RTL       global route   -178.3    -74,410     -29.0  0         37,573  79,783  11,448
+9    chains by gate, straps 10.8 um    tree repair    -22.0     -131        +8.1   203       n/a     74,166  n/a
+10   buses spread in name order        global place   -341.2    -15,093     n/a    n/a       n/a     n/a     n/a
+11   buses over SRAM pairs             sign-off       -68.1     -6,654      +4.1   0         2       73,653  11,133
+12   routed ECO sized, on run 11       ECO, no route  -26.8     -27         +5.0   n/a       n/a     n/a     n/a
+13   balanced tree, frozen RTL         global route   -205.6    -49,540     -72.1  n/a       n/a     n/a     n/a
+14   A0, fill-error RTL, closure       sign-off       -72.0     -860        +1.5   0         180     76,622  11,303
+15   B0, fill-error RTL                sign-off       -39.3     -652        -8.7   0         0       76,710  11,283
+16   run 15 B0 through the ECO again   sign-off       -39.3     -652        -8.7   0         0       n/a     n/a
+17   delay in front of clock gates     tree repair    -36.7     n/a         n/a    n/a       n/a     n/a     n/a
+18   release 1.0, A0                   sign-off       -73.2     -524        +3.6   0         3,457   76,557  n/a
+18   release 1.0, B0                   sign-off       -46.4     -1,356      +2.0   0         2,716   76,281  n/a
+19   B0 without tree-repair mirroring  global route   -170.3    n/a         n/a    n/a       n/a     n/a     n/a
+20   ECO rebuilt, on run 18 A0         ECO, routed    -159.5    -7,083      +3.0   n/a       0       n/a     n/a
+23   SLVT tree, split leaves           tree repair    -27.9     -294        +8.5   n/a       n/a     n/a     n/a
+24   make signoff, A0, stopped         extracted      -104.9    n/a         -52.9  0         0       n/a     n/a
+24   make signoff, B0, stopped         extracted      -76.6     n/a         -38.7  0         0       n/a     n/a
+25   leaf buffers centred, on 24       tree repair    -25.7     -405        +8.7   n/a       n/a     n/a     n/a
+===  ================================  =============  ========  ==========  =====  ========  ======  ======  ==========
 
 Records:
 
@@ -71,3 +84,19 @@ Records:
 - ``018-release-signoff.rst``: ``make signoff`` on a clean clone, both
   revisions from the RTL to GDS with their sign-off and ``--release`` runs;
   the release 1.0 figures
+- ``019-repeatable-b0.rst``: why B0's global route differed between two clean
+  builds (the mirroring of the tree-repair session), the fix, and two runs of
+  B0's tree, tree repair and global route with the same figures
+- ``020-routed-eco.rst``: the router's markers of run 18's ECO against its
+  database, and the rebuilt ECO round with locked cells and the DRT-1231
+  fallback
+- ``021-route-correlation.rst``: the 20 worst endpoints at global route and
+  after extraction, net by net, and the fitted layer capacitance
+- ``022-worst-paths.rst``: the anatomy of the worst path classes and the
+  arrival-tag change in the RTL
+- ``023-clock-tree.rst``: SLVT tree buffers and split leaves against run 18's
+  tree on one placement
+- ``024-release-candidate.rst``: ``make signoff`` with the changes of runs 19
+  to 23, stopped by a machine shutdown in the ECO's route
+- ``025-leaf-buffers-centred.rst``: leaf buffers moved to their registers'
+  centroid, judged on run 24's placement
