@@ -50,6 +50,9 @@ Run  Change                            Stage          WNS (ps)  TNS (ps)    Hold
 24   make signoff, A0, stopped         extracted      -104.9    n/a         -52.9  0         0       n/a     n/a
 24   make signoff, B0, stopped         extracted      -76.6     n/a         -38.7  0         0       n/a     n/a
 25   leaf buffers centred, on 24       tree repair    -25.7     -405        +8.7   n/a       n/a     n/a     n/a
+26   make signoff, A0                  sign-off       -5.6      -20         +4.7   0         0       75,734  n/a
+26   make signoff, B0                  sign-off       -49.3     -4,851      +4.4   0         0       75,639  n/a
+27   fresh global route, B0 of 26      global route   -30.0     -72         n/a    n/a       n/a     n/a     n/a
 ===  ================================  =============  ========  ==========  =====  ========  ======  ======  ==========
 
 Records:
@@ -100,3 +103,8 @@ Records:
   to 23, stopped by a machine shutdown in the ECO's route
 - ``025-leaf-buffers-centred.rst``: leaf buffers moved to their registers'
   centroid, judged on run 24's placement
+- ``026-release-run.rst``: ``make signoff`` with the leaf move and the
+  global-route repair's legalization locked, both revisions to GDS with their
+  sign-off runs
+- ``027-global-route-again.rst``: a fresh global route of run 26's repaired
+  designs, and a second repair round on B0
