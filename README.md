@@ -227,8 +227,8 @@ Known weaknesses:
   set of extraction rules.
 - Release 1.0 is tagged with neither revision signed off. Release 1.1 is not
   tagged: run 26 leaves setup open on both revisions and port-register skew
-  on B0, and the hand-off views were not rebuilt from it (`build/handoff`
-  is built by `make handoff`; the views of run 18 are those of `v1.0`).
+  on B0. `make handoff` built all twelve views of each revision from run
+  26's routed databases; none is committed, since `build/` is not.
 - CI takes longer than the aim of 20 minutes: a clean clone with an empty
   HOME passed `.ci/run` in 24 minutes at commit 65d3276, at low priority
   beside the flows of run 24, and in 57 minutes at commit 240637c, at the
