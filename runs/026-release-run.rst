@@ -110,6 +110,19 @@ the first round wrote for its changed nets do not reach every pin, and its
 setup repair resized 22 cells. The round was stopped before routing and is
 not in the flow.
 
+A probe of useful skew on A0's routed result, in a scratch session on its
+extracted wires (the new nets estimated from placement, the leaves on their
+old extracted values): the 32
+``correct_state`` registers sit on six leaves of 6 to 12 registers, the paths
+out of them have 103 ps of slack, and the hold paths into them 24 ps. With
+one BUFx2 in front of the ``correct_state`` clock pins of each leaf, at their
+centroid, setup went from -5.6 to -2.2 ps and TNS from -19.9 to -5.0 ps; the
+worst paths are then other classes (``core.results.output_stage[3]`` at
+-2.2 ps, bank 1's ``queue_tag[3]`` at -1.6 ps, three more within 0.5 ps), and
+hold fell to -4.7 ps on the scan input of ``correct_state[31]``, which the
+ECO's hold repair would take. The probe was not routed and is not in the
+flow.
+
 Stage times on 8 threads, both revisions side by side: global placement
 15 min, tree 12 min, tree repair 11 to 14 min, global route 56 and 62 min,
 detailed route 67 and 71 min, ECO 10 and 11 min, ECO route 31 and 35 min;

@@ -148,7 +148,9 @@ Known weaknesses:
   into the tracker's `correct_state` (-5.6 ps), carries 57.5 ps of clock skew
   between a port register tied to the registers' mean and tracker registers
   at the early end of the tree; a second ECO round by sizing reached only
-  -4.4 ps on its estimates (run 26). B0's classes are the same path at
+  -4.4 ps on its estimates, and a delay buffer in front of those registers'
+  clock pins took the probe to -2.2 ps, unrouted and not in the flow (run
+  26). B0's classes are the same path at
   -49.3 ps and bank 0's `r_valid` and `r_flushed` into the SRAM macros of
   banks 0 and 1; the spill engine's pick byte into the memory read address
   (logic depth, run 22) is not changed.
