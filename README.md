@@ -121,20 +121,20 @@ revisions in 4 h 7 min and ran both sign-off runs and the project's own
 checks. Both sign-off runs passed equivalence and the RTL comparison of the
 final netlist, gate simulation of both netlists (24 of 24), crossings,
 structure, LVS, routing, power, IR drop, the grid, the SDC, the corners,
-the data slew and the clock slew at TT on every register (A0 worst 29.0 ps,
-B0 23.3 ps), and B0 its frozen comparison with A0 (logic and pin order).
+the data slew and the clock slew at TT on every register (A0 worst 29.9 ps,
+B0 23.6 ps), and B0 its frozen comparison with A0 (logic and pin order).
 What each run fails:
 
 - A0: setup in `func` at SS, -5.6 ps on 8 of 25,015 endpoints (TNS
-  -0.020 ns), all from `srsp_data[5]` into the tracker's `correct_state`,
-  listed in `signoff/pending`; two pending rows (data slew, clock slew) that
+  -0.020 ns), the worst three from `srsp_data[5]` into the tracker's
+  `correct_state`, listed in `signoff/pending`; two pending rows (data slew, clock slew) that
   nothing failed under any more, since removed.
 - B0: setup -49.3 ps on 273 endpoints (TNS -4.851 ns) and port-register skew
   61.1 ps against 55.6 ps on 2 of 1,572 registers, both now in
   `signoff/pending`; the same two stale rows, since removed.
 - Both: the record check against run 18's figures in `runs/signoff.csv`:
   A0's setup slack (-5.6 against -73.2 ps) and routed wire length (767,134
-  against 822,740 um), and B0's wire length (809,781 against 842,020 um).
+  against 822,737 um), and B0's wire length (809,781 against 842,018 um).
 
 The project's own checks pass on both routed databases: `check-layout`,
 `scan-shift` (9 chains), `reset-xsim`, `port-skew` (A0: none of 2,262 port
