@@ -154,6 +154,16 @@ and B0's setup rows carry run 26's figures, and B0's port-register skew has a
 row of its own. The record check compares with run 18's figures in
 ``runs/signoff.csv``.
 
+With those rows in ``signoff/pending``, ``signoff run --record`` of each
+revision on the same databases (4 threads each, side by side) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sdir (not signed off): 26 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN sdir_b0 (not signed off): 26 passed; open: slack, clocks; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+and wrote run 26's figures to ``runs/signoff.csv``.
+
 Passed on both: equivalence, the RTL comparison of the final netlist, gate
 simulation (24 of 24), crossings, structure, LVS, routing, the kit's DRC deck
 on 71 of 352 windows (B0 68 of 336), power (A0 138.9 mW, B0 138.7 mW), IR

@@ -25,7 +25,10 @@ only open item is setup, -5.6 ps on 8 endpoints; B0 has setup at -49.3 ps
 and port-register skew 5.5 ps over its bar. Both also failed on two
 `signoff/pending` rows with nothing left under them (data slew and clock
 slew, since removed) and on the record check against run 18's figures in
-`runs/signoff.csv` (see Status).
+`runs/signoff.csv` (see Status). With `signoff/pending` brought to run 26,
+`signoff run --record` on the same databases ended SIGNOFF OPEN for both (A0:
+26 passed, slack open; B0: 26 passed, slack and clocks open), and
+`runs/signoff.csv` now holds run 26's figures.
 
 ## RTL freeze
 
