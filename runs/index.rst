@@ -108,3 +108,5 @@ Records:
   sign-off runs
 - ``027-global-route-again.rst``: a fresh global route of run 26's repaired
   designs, and a second repair round on B0
+- ``028-repair-rounds-and-skew.rst``: global-route repair in rounds, useful
+  skew and the late port registers in the ECO, tried on run 26's databases
