@@ -162,7 +162,7 @@ their A0 coordinates and layers, and B0 is checked against A0 for them. East
 pins move with the new edge and keep their order along it. No macro lies in the
 strip, so the macro positions are the same in both revisions. The 84.6% rule
 (90% of 94%) keeps every north and south pin within the west 90% of the B0 edges
-as well as the A0 edges. In the routed B0 of run 26, ``make check-b0-pins``
+as well as the A0 edges. In the routed B0 of run 29, ``make check-b0-pins``
 found all 898 west, north and south pins on A0's coordinates and layers and the
 120 east pins in A0's order on the new edge, 13.119 um west of A0's.
 
@@ -177,10 +177,12 @@ Clock insertion
 
 The port budgets count from the mean clock arrival of the block's registers,
 so the top level sees the block's insertion delay at that mean. On the
-extracted parasitics at SS it is 477.0 ps for A0 and 463.6 ps for B0 (run 26),
-from the ``dir_clk`` pin, with the registers between 457.7 and 515.3 ps in A0
-and between 444.0 and 530.8 ps in B0. The SRAMs are clocked about 40 ps
-before the mean (431.6 and 424.0 ps).
+extracted parasitics at SS it is 477.3 ps for A0 and 462.3 ps for B0 (run 29),
+from the ``dir_clk`` pin, with the registers between 457.3 and 515.3 ps in A0
+and between 442.7 and 529.1 ps in B0. The SRAMs are clocked about 40 ps
+before the mean (431.9 and 422.7 ps). The routed ECO delays a few registers
+that capture the worst paths by one buffer each (3 on A0, 10 on B0 in run 29),
+so those registers stand up to 36.8 ps after the mean.
 
 Port timing budgets
 -------------------
@@ -211,10 +213,10 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are straps on M9 at a 10.8 um pitch,
-with M8 straps at 5.4 um below them, and signals use M1 to M7. In run 26 the
+with M8 straps at 5.4 um below them, and signals use M1 to M7. In run 29 the
 worst static drop was 1.12% on VDD and 1.41% on VSS in A0 (1.20% and 1.41% in
 B0), on VSS at a PFT slot SRAM, with 138.9 mW of estimated power (B0
-138.7 mW). Static IR drop inside the block is held to 2% of the supply on each rail,
+138.8 mW). Static IR drop inside the block is held to 2% of the supply on each rail,
 measured from the block's pins. The drop of the SoC grid adds to it, so the
 SoC budget must allow for the block's 2% or the two levels must agree a new
 share.
@@ -225,7 +227,7 @@ Hand-off views
 ``make handoff`` writes the views of both revisions under ``build/handoff/A0``
 and ``build/handoff/B0`` from the routed databases, which ``make signoff``
 builds. None of them is committed. All twelve views of each revision were
-built from the routed databases of run 26 by ``make handoff`` (12 minutes for
+built from the routed databases of run 29 by ``make handoff`` (14 minutes for
 both).
 
 ========================  ==================================================================

@@ -110,3 +110,6 @@ Records:
   designs, and a second repair round on B0
 - ``028-repair-rounds-and-skew.rst``: global-route repair in rounds, useful
   skew and the late port registers in the ECO, tried on run 26's databases
+- ``029-release-run.rst``: ``make signoff`` with the repair rounds and the
+  useful-skew ECO, restarted at global route, both revisions to GDS, and the
+  sign-off runs with ``--record``

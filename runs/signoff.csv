@@ -14,19 +14,19 @@ sdir,bench_snoop_hit_cycles,6
 sdir,bench_snoops_answered,0
 sdir,bench_spills,52
 sdir,bench_tracker_peak,16
-sdir,cell_area_um2,11180.6
+sdir,cell_area_um2,11187.7
 sdir,core_area_um2,32869
 sdir,die_area_um2,34476.1
 sdir,excepted_endpoints,646
 sdir,exceptions,16
-sdir,hold_slack_ns,0.004677
+sdir,hold_slack_ns,0.002713
 sdir,max_delays_ns,1
 sdir,period_ns,1.111
-sdir,power_mw,138.869
-sdir,setup_slack_ns,-0.005643
+sdir,power_mw,138.898
+sdir,setup_slack_ns,0.001936
 sdir,synth_cells,67626
 sdir,timed_endpoints,50910
-sdir,wire_length_um,767134
+sdir,wire_length_um,767378
 sdir_b0,bench_contended_miss_snoop_cycles,55
 sdir_b0,bench_cycles,6825
 sdir_b0,bench_fills,112
@@ -42,16 +42,16 @@ sdir_b0,bench_snoop_hit_cycles,6
 sdir_b0,bench_snoops_answered,0
 sdir_b0,bench_spills,52
 sdir_b0,bench_tracker_peak,16
-sdir_b0,cell_area_um2,11196.2
+sdir_b0,cell_area_um2,11214.4
 sdir_b0,core_area_um2,30856.6
 sdir_b0,die_area_um2,32407.5
 sdir_b0,excepted_endpoints,646
 sdir_b0,exceptions,16
-sdir_b0,hold_slack_ns,0.003458
+sdir_b0,hold_slack_ns,0.003125
 sdir_b0,max_delays_ns,1
 sdir_b0,period_ns,1.111
-sdir_b0,power_mw,138.731
-sdir_b0,setup_slack_ns,-0.049304
+sdir_b0,power_mw,138.76
+sdir_b0,setup_slack_ns,0.004541
 sdir_b0,synth_cells,67626
 sdir_b0,timed_endpoints,50910
-sdir_b0,wire_length_um,809781
+sdir_b0,wire_length_um,810558

@@ -9,7 +9,7 @@ that race them, and evicted entries are spilled in a compressed byte form to a
 directory region in DRAM over an AXI4 master. The block runs at 900 MHz on
 ASAP7, with a 100 MHz register ring.
 
-![routed A0 of run 26, M2 to M7](runs/images/routed_a0_run26.png)
+![routed A0 of run 29, M2 to M7](runs/images/routed_a0_run29.png)
 
 The RTL was frozen at commit a2b4578 and changed twice since: at commit
 a92ab56, for a review finding (a fill with a DRAM parity or AXI read error
@@ -18,17 +18,17 @@ commit 60c940f, where each bank tags ports from its own pending lines (the
 cross-bank arc of A0's worst paths, run 22). Release 1.0 (tag `v1.0`)
 reports `make signoff` of commit a2877ca (run 18).
 
-Neither revision is signed off. The latest `make signoff` is run 26, on a
-clean clone of commit 240637c, which built A0 and B0 from the RTL to GDS
-with one flow and ran both sign-off runs; both ended SIGNOFF FAIL. A0's
-only open item is setup, -5.6 ps on 8 endpoints; B0 has setup at -49.3 ps
-and port-register skew 5.5 ps over its bar. Both also failed on two
-`signoff/pending` rows with nothing left under them (data slew and clock
-slew, since removed) and on the record check against run 18's figures in
-`runs/signoff.csv` (see Status). With `signoff/pending` brought to run 26,
-`signoff run --record` on the same databases ended SIGNOFF OPEN for both (A0:
-26 passed, slack open; B0: 26 passed, slack and clocks open), and
-`runs/signoff.csv` now holds run 26's figures.
+Run 29 is `make signoff` of commit 4691eba, restarted at the global-route
+stage in run 26's clone, whose earlier stages it kept since their inputs had
+not changed. Both revisions meet setup and hold after the routed ECO
+(A0 +1.9 ps, B0 +4.3 ps at SS on the flow's extraction). The two sign-off
+runs that `make signoff` started were stopped: B0's was killed by the kernel
+for lack of memory beside three other sign-off runs, and A0's was then
+stopped to free memory. `signoff run --record` of each revision on run 29's
+databases, with `signoff/pending` emptied of the three rows that nothing
+failed under any more, ended SIGNOFF PASS for both revisions (Status), and
+wrote run 29's figures to `runs/signoff.csv`. A second `make signoff`, to show that the record
+repeats, and the release run for tag `v1.1` have not been run.
 
 ## RTL freeze
 
@@ -52,25 +52,25 @@ test.
 
 ## Targets
 
-| Target | Limit | A0 (run 26, commit 240637c) | B0 (run 26, commit 240637c) |
+| Target | Limit | A0 (run 29, commit 4691eba) | B0 (run 29, commit 4691eba) |
 |---|---|---|---|
-| Directory clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack -5.6 ps in `func` at SS, 8 of 25,015 endpoints, TNS -0.020 ns, from `srsp_data[5]` into the tracker's `correct_state` (run 18: -73.2 ps); `shift` meets, +878.6 ps (an estimate where a path touches an SRAM, whose view is typical only) | setup slack -49.3 ps in `func` at SS, 273 endpoints, TNS -4.851 ns (best: -39.3 ps in run 15); `shift` meets |
-| Hold | 8 ps uncertainty, SS and FF | met in both modes at every corner, worst +4.7 ps | met, worst +3.5 ps |
-| Data slew | 0.32 ns | met: none over, worst 0.281 ns at SS | met: none over, worst 0.285 ns at SS |
-| Clock at port registers | within 30 ps of the mean (sign-off's bar is 55.6 ps) | met: worst 27.0 ps from the mean, none of 2,262 beyond 30 ps | 61.1 ps late on `core.tracker.entry[2].held_sent`, 2 of 1,572 over sign-off's bar; 5 of 2,262 beyond 30 ps by `port-skew` |
-| Clock slew at TT | 60 ps | met: none over, worst 29.9 ps | met: none over, worst 23.6 ps |
+| Directory clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +1.9 ps in `func` at SS, from `core.tracker.final_pending[13]` to `core.results.output_stage[3].out_held[24]` (run 26: -5.6 ps); `shift` meets, +878.7 ps (an estimate where a path touches an SRAM, whose view is typical only) | setup slack +4.5 ps in `func` at SS, from `host_rxlinkactivereq` into `host_link.credits_out[1]` (run 26: -49.3 ps); `shift` meets, +875.5 ps |
+| Hold | 8 ps uncertainty, SS and FF | met in both modes at every corner, worst +2.7 ps at FF (`mem_rid[0]` to the spill engine's `pick_entry[0]`) | met in both modes at every corner, worst +3.1 ps at FF (`host_rxsnpflit[45]` into the host link's flit queue) |
+| Data slew | 0.32 ns | met: none over, worst 0.285 ns at SS | met: none over, worst 0.282 ns at SS |
+| Clock at port registers | within 30 ps of the mean (sign-off's bar is 55.6 ps) | met: 26.6 ps from the mean at SS (sign-off); none of 2,262 beyond 30 ps by `port-skew`, worst 27.2 ps | met: 45.6 ps from the mean at SS on `core.tracker.entry[5].held_sent` (sign-off; run 26: 61.1 ps); 8 of 2,262 beyond 30 ps by `port-skew` |
+| Clock slew at TT | 60 ps | met: none over, worst 30.5 ps | met: none over, worst 28.5 ps |
 | Snoop hit, host snoop in to filtered snoop out | at most 7 cycles | 6 cycles (bench) | 6 cycles (bench) |
 | Lookups on bank-spread traffic | at least 2 a cycle | 2.000 (1.49 on random banks, 1.76 with 5% misses) | the same netlist |
 | Port budgets | host 722 ps, acc 555 ps, mem 444 ps, ring 5 ns | the SDC meets them (sign-off `sdc`); their paths are in the setup figure | as A0 |
 | Utilization | A0 48%; B0 at most 55% | S 48.3% of the core less macros | S 53.5% |
 | Outline | A0 about 1.4:1; B0 6% narrower | die 218.646 x 157.680 um, 1.387:1 | die 205.527 x 157.680 um, 1.303:1 |
 | North and south pins | A0 west 84.6%, B0 west 90% of the edge | end at 66.61% of the edge | end at 70.86% of the edge; B0 pin check passes |
-| SLVT share | at most 32% of cells | 13.7% of 75,734 cells | 13.4% of 75,639 cells |
+| SLVT share | at most 32% of cells | 14.0% of 75,778 cells | 13.8% of 75,719 cells |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps on M8 and M9, pins on M9 | the same |
 | Static IR drop | at most 2% per rail | VDD 1.12%, VSS 1.41% | VDD 1.20%, VSS 1.41% |
-| Routing and DRC | no violation | sign-off `routing` passes and the kit's deck passes on 71 of 352 windows; the ECO's detailed router ended at 0 violations in one pass | sign-off `routing` passes and the kit's deck passes on 68 of 336 windows; the ECO's router ended at 0 |
-| Size | about 50,000 cells, 20 SRAMs | 67,626 cells after synthesis, 75,734 routed; 20 SRAMs | 75,639 routed |
-| Power | none given | 138.9 mW on the workload at 900 MHz (SRAMs as their Liberty and stated figures give) | 138.7 mW |
+| Routing and DRC | no violation | sign-off `routing` passes and the kit's deck passes on 71 of 352 windows; the ECO's detailed router ended at 0 violations in one pass | sign-off `routing` passes and the kit's deck passes on 68 of 336 windows; the ECO's router ended at 0 in one pass |
+| Size | about 50,000 cells, 20 SRAMs | 67,626 cells after synthesis, 75,778 routed; 20 SRAMs | 75,719 routed |
+| Power | none given | 138.9 mW on the workload at 900 MHz (SRAMs as their Liberty and stated figures give) | 138.8 mW |
 
 ## Building
 
@@ -119,70 +119,77 @@ the hand-off views. `make verify` passes: the bench passes 16 of 16 items,
 coverage meets the 90% bars for lines and branches, and the mutant check
 catches 29 of 30 over all modules and 20 of 20 in control logic.
 
-`make signoff` on a clean clone of commit 240637c (run 26) built both
-revisions in 4 h 7 min and ran both sign-off runs and the project's own
-checks. Both sign-off runs passed equivalence and the RTL comparison of the
-final netlist, gate simulation of both netlists (24 of 24), crossings,
-structure, LVS, routing, power, IR drop, the grid, the SDC, the corners,
-the data slew and the clock slew at TT on every register (A0 worst 29.9 ps,
-B0 23.6 ps), and B0 its frozen comparison with A0 (logic and pin order).
-What each run fails:
+`make signoff` of commit 4691eba (run 29) restarted at the global-route stage
+in run 26's clone, since its earlier stages' inputs had not changed, and built
+both revisions from there to GDS in 3 h 3 min. Both revisions met setup and
+hold on the flow's extraction after the routed ECO. Its own two sign-off runs
+did not finish: B0's was killed by the kernel for lack of memory beside three
+other sign-off runs, and A0's was stopped to free memory. With
+`signoff/pending` emptied of its three rows, under which nothing failed any
+more, `signoff run --record` of each revision on run 29's databases ended:
 
-- A0: setup in `func` at SS, -5.6 ps on 8 of 25,015 endpoints (TNS
-  -0.020 ns), the worst three from `srsp_data[5]` into the tracker's
-  `correct_state`, listed in `signoff/pending`; two pending rows (data slew, clock slew) that
-  nothing failed under any more, since removed.
-- B0: setup -49.3 ps on 273 endpoints (TNS -4.851 ns) and port-register skew
-  61.1 ps against 55.6 ps on 2 of 1,572 registers, both now in
-  `signoff/pending`; the same two stale rows, since removed.
-- Both: the record check against run 18's figures in `runs/signoff.csv`:
-  A0's setup slack (-5.6 against -73.2 ps) and routed wire length (767,134
-  against 822,737 um), and B0's wire length (809,781 against 842,018 um).
+```
+SIGNOFF PASS sdir: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS sdir_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+```
+
+and wrote run 29's figures to `runs/signoff.csv`. Both runs passed, among
+the rest, equivalence and the RTL comparison of the final netlist, gate
+simulation of both netlists (24 of 24), crossings, structure, LVS, routing,
+power, IR drop, the grid, the SDC, the corners, slack in both modes at every
+corner, data slew, clock slew and port-register skew, and B0 its frozen
+comparison with A0 (logic and pin order). The record check, which compares a
+run with `runs/signoff.csv`, is not applicable in a run that writes it: a
+second `make signoff` of the same commit must show it.
 
 The project's own checks pass on both routed databases: `check-layout`,
 `scan-shift` (9 chains), `reset-xsim`, `port-skew` (A0: none of 2,262 port
-registers beyond 30 ps, worst 27.0 ps; B0: 5 beyond, worst 61.1 ps),
+registers beyond 30 ps, worst 27.2 ps; B0: 8 beyond, worst 45.6 ps),
 `clock-tree` (a report) and, on B0, `check-b0-pins` (898 west, north and
 south pins on A0's coordinates and layers, 120 east pins in A0's order).
 
 Known weaknesses:
 
-- Setup misses on both revisions in run 26. A0's last class, `srsp_data[5]`
-  into the tracker's `correct_state` (-5.6 ps), carries 57.5 ps of clock skew
-  between a port register tied to the registers' mean and tracker registers
-  at the early end of the tree; a second ECO round by sizing reached only
-  -4.4 ps on its estimates, and a delay buffer in front of those registers'
-  clock pins took the probe to -2.2 ps, unrouted and not in the flow (run
-  26). B0's classes are the same path at
-  -49.3 ps and bank 0's `r_valid` and `r_flushed` into the SRAM macros of
-  banks 0 and 1; the spill engine's pick byte into the memory read address
-  (logic depth, run 22) is not changed.
-- Global route's figure after its repair depends on the routing of a few long
-  nets: the incremental reroute at the end of the repair left B0 at -142.8 ps
-  against -18.8 ps in the repair's own count, a fresh global route of the
-  same netlist read -30.0 ps on B0 and -131.4 ps on A0 (runs 26 and 27).
+- Setup meets on both revisions with small margins after the routed ECO
+  (run 29, flow's extraction: A0 +1.9 ps, B0 +4.3 ps). The ECO now moves
+  clock edges: it delays the registers that capture the worst paths where
+  their paths out have room (one buffer per leaf), so A0's `correct_state`
+  class and B0's reached their margins through clock skew, and the ECO's
+  repair of the data paths is by sizing only. On run 26's routed A0 the same
+  ECO, then with a 5 ps sizing margin, left bank 1's SRAM addresses at
+  -13.0 ps where its own count read +5.5 ps (run 28); the margin is 20 ps
+  since, and run 29 is the only routed result with it.
+- The global-route repair's incremental reroute can detour changed nets:
+  B0's first round read -142.8 ps against -18.8 ps in the repair's own count,
+  and its third round lost again (-28.9 to -37.2 ps) before the fourth reached
+  -15.9 ps (run 29). The stage keeps the best of up to four rounds, so the
+  result rests on how the router treats a few long nets in each round.
   Timing-driven priority for the worst nets in the global router is not
   tried.
-- B0's routed ECO read 25 ps worse after routing than in its own count (run
-  26), and the ECO repairs setup by sizing only: with buffering, the
-  incremental global route failed with GRT-0228 and every later repair of the
-  session failed with it (run 20). A second ECO round's design repair stops
-  with RSZ-0074 on the first round's guides (run 26).
+- The ECO's own count on global routes read -12.7 ps on B0 and -1.9 ps on
+  A0 where the routed result read +4.3 and +1.9 ps (run 29), and the ECO
+  repairs setup by sizing only: with buffering, the incremental global route
+  failed with GRT-0228 and every later repair of the session failed with it
+  (run 20). A second ECO round's design repair stops with RSZ-0074 on the
+  first round's guides (run 26).
 - The ECO's detailed route stopped with DRT-1231 on scan pins in runs 14, 18
-  and 20, a new pin in each pass; run 26's ECOs routed in one pass without
-  it. After two stopped passes every signal net is routed again.
+  and 20, a new pin in each pass; the ECOs of runs 26 and 29 routed in one
+  pass without it. After two stopped passes every signal net is routed again.
 - B0 takes A0's scan chain order, which crosses B0's own placement: its
   global routes were 58,578 um longer in run 18 than in run 15, where B0
-  stitched its own chains, and 43,966 um longer than A0's in run 26.
-- The clock tree's mean insertion delay is 477.0 ps at SS on A0 and
-  463.6 ps on B0 (run 26), against the 400 ps planned: each gate's net gets a
+  stitched its own chains, and 43,966 um longer than A0's in run 26 (run 29's
+  global routes start from run 26's trees).
+- The clock tree's mean insertion delay is 477.3 ps at SS on A0 and
+  462.3 ps on B0 (run 29), against the 400 ps planned: each gate's net gets a
   tree of its own below the gate, and every other branch is delayed to meet
   the gated ones (run 23). Gates are not cloned per leaf, and the registers of
   a tracker entry spread over up to 158 um of the band. B0's latest
-  registers, all in tracker entry 2, stand 67 ps after the mean.
-- Clock slew at TT meets on every register clock pin (A0 29.0 ps, B0
-  23.3 ps, run 26), but inside the tree a leaf copy's input reaches 169.4 ps
-  at SS on A0 and 199.9 ps on B0 (`clock-tree`), which sign-off does not
+  register, `core.tracker.entry[2].held_error` (not a port register), stands
+  66.8 ps after the mean; its port registers lie within 45.6 ps of the mean, after
+  the ECO moved the last buffers of tracker entries 0 and 2 (run 29).
+- Clock slew at TT meets on every register clock pin (A0 29.7 ps, B0
+  27.8 ps, run 29), but inside the tree a leaf copy's input reaches 173.1 ps
+  at SS on A0 and 200.0 ps on B0 (`clock-tree`), which sign-off does not
   count.
 - The clock balancing aims at the 90th percentile of the register arrivals, so
   the latest tenth stays where the builder put it.
@@ -231,9 +238,14 @@ Known weaknesses:
   pin, and the SPEF of both corners is one extraction, since the kit has one
   set of extraction rules.
 - Release 1.0 is tagged with neither revision signed off. Release 1.1 is not
-  tagged: run 26 leaves setup open on both revisions and port-register skew
-  on B0. `make handoff` built all twelve views of each revision from run
-  26's routed databases; none is committed, since `build/` is not.
+  tagged: run 29's verdicts come from `signoff run --record` after
+  `make signoff`'s own sign-off runs were stopped, so no run has yet shown
+  that the recorded figures repeat, and no `--release` run has been made.
+  `make handoff` built all twelve views of each revision from run 29's
+  routed databases; none is committed, since `build/` is not.
+- Stage hashes named the files' paths until commit 1b209c7, so a checkout in
+  another folder began again at synthesis; run 29 ran in run 26's own clone
+  for that reason.
 - CI takes longer than the aim of 20 minutes: a clean clone with an empty
   HOME passed `.ci/run` in 24 minutes at commit 65d3276, at low priority
   beside the flows of run 24, and in 57 minutes at commit 240637c, at the
