@@ -218,7 +218,7 @@ Known weaknesses:
   hits the internal race window is not observed.
 - The flow relaxes `scan_en` by a multicycle in its own session. The
   relaxation rests on the shift-mode timing of the sign-off run, which meets
-  setup and hold on both routed revisions (run 26).
+  setup and hold on both routed revisions (run 29).
 - A fill error poisons the directory two cycles before its entry can replay,
   a margin set by the PFT's staging and slot read. No assertion guards that
   margin if the replay path is shortened. A read beat accepted in the cycle
