@@ -113,3 +113,5 @@ Records:
 - ``029-release-run.rst``: ``make signoff`` with the repair rounds and the
   useful-skew ECO, restarted at global route, both revisions to GDS, and the
   sign-off runs with ``--record``
+- ``030-release-checks.rst``: ``signoff run --release`` of both revisions on
+  run 29's databases, with the lock and the recorded figures compared
