@@ -43,11 +43,16 @@ ci:
 	if ! wait $$verify; then tail -40 build/ci_verify.log; exit 1; fi
 	tail -10 build/ci_verify.log
 
-# layout picture of the placed database
-images: $(SDIR_BUILD)/place.odb
+# layout picture: macros, cells coloured by unit and the pin edges. By default of
+# the placed database; IMAGE_ODB, IMAGE_PNG and IMAGE_TITLE pick another, e.g.
+# make images IMAGE_ODB=build/flow/final.odb IMAGE_PNG=runs/images/layout_a0.png
+IMAGE_ODB ?= $(SDIR_BUILD)/place.odb
+IMAGE_PNG ?= runs/images/place.png
+IMAGE_TITLE ?=
+images: $(IMAGE_ODB)
 	mkdir -p build/images
-	LAYOUT_ODB=$< LAYOUT_BOXES=build/images/place.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl > build/images/boxes.log
-	python3 scripts/layout_image.py build/images/place.boxes runs/images/place.png
+	LAYOUT_ODB=$< LAYOUT_BOXES=build/images/layout.boxes openroad -no_init -no_splash -threads 1 -exit scripts/layout_boxes.tcl > build/images/boxes.log
+	python3 scripts/layout_image.py build/images/layout.boxes $(IMAGE_PNG) "$(IMAGE_TITLE)"
 
 # A0 and B0 from the sources to GDS, side by side: B0 takes its pins from A0's
 # floorplan and its chain order from A0's stitched database, and places globally

@@ -162,7 +162,7 @@ their A0 coordinates and layers, and B0 is checked against A0 for them. East
 pins move with the new edge and keep their order along it. No macro lies in the
 strip, so the macro positions are the same in both revisions. The 84.6% rule
 (90% of 94%) keeps every north and south pin within the west 90% of the B0 edges
-as well as the A0 edges. In the routed B0 of run 29, ``make check-b0-pins``
+as well as the A0 edges. In the routed B0 of runs 29 and 31, ``make check-b0-pins``
 found all 898 west, north and south pins on A0's coordinates and layers and the
 120 east pins in A0's order on the new edge, 13.119 um west of A0's.
 
@@ -177,11 +177,11 @@ Clock insertion
 
 The port budgets count from the mean clock arrival of the block's registers,
 so the top level sees the block's insertion delay at that mean. On the
-extracted parasitics at SS it is 477.3 ps for A0 and 462.3 ps for B0 (run 29),
+extracted parasitics at SS it is 477.3 ps for A0 and 462.3 ps for B0 (runs 29 and 31),
 from the ``dir_clk`` pin, with the registers between 457.3 and 515.3 ps in A0
 and between 442.7 and 529.1 ps in B0. The SRAMs are clocked about 40 ps
 before the mean (431.9 and 422.7 ps). The routed ECO delays a few registers
-that capture the worst paths by one buffer each (3 on A0, 10 on B0 in run 29),
+that capture the worst paths by one buffer each (3 on A0, 10 on B0 in runs 29 and 31),
 so those registers stand up to 36.8 ps after the mean.
 
 Port timing budgets
@@ -213,7 +213,7 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are straps on M9 at a 10.8 um pitch,
-with M8 straps at 5.4 um below them, and signals use M1 to M7. In run 29 the
+with M8 straps at 5.4 um below them, and signals use M1 to M7. In runs 29 and 31 the
 worst static drop was 1.12% on VDD and 1.41% on VSS in A0 (1.20% and 1.41% in
 B0), on VSS at a PFT slot SRAM, with 138.9 mW of estimated power (B0
 138.8 mW). Static IR drop inside the block is held to 2% of the supply on each rail,
@@ -227,8 +227,8 @@ Hand-off views
 ``make handoff`` writes the views of both revisions under ``build/handoff/A0``
 and ``build/handoff/B0`` from the routed databases, which ``make signoff``
 builds. None of them is committed. All twelve views of each revision were
-built from the routed databases of run 29 by ``make handoff`` (14 minutes for
-both).
+built from the routed databases of run 31, release 1.1, by ``make handoff``
+(about 10 minutes for both).
 
 ========================  ==================================================================
 File                      Content and how it is made

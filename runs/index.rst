@@ -115,3 +115,6 @@ Records:
   sign-off runs with ``--record``
 - ``030-release-checks.rst``: ``signoff run --release`` of both revisions on
   run 29's databases, with the lock and the recorded figures compared
+- ``031-clean-release-run.rst``: ``make signoff`` of a clean checkout, both
+  revisions from the RTL to GDS with their sign-off runs and the hand-off
+  views; the release 1.1 figures

@@ -9,7 +9,11 @@ that race them, and evicted entries are spilled in a compressed byte form to a
 directory region in DRAM over an AXI4 master. The block runs at 900 MHz on
 ASAP7, with a 100 MHz register ring.
 
-![routed A0 of run 29, M2 to M7](runs/images/routed_a0_run29.png)
+![routed A0 of run 31: SRAM macros, units in colour, signal pins as ticks on the edges](runs/images/layout_a0_run31.png)
+
+The routed A0 of run 31 (`make images`; B0 in
+`runs/images/layout_b0_run31.png`, the routed wires in
+`runs/images/routed_a0_run29.png`, which run 31 repeats).
 
 The RTL was frozen at commit a2b4578 and changed twice since: at commit
 a92ab56, for a review finding (a fill with a DRAM parity or AXI read error
@@ -18,17 +22,11 @@ commit 60c940f, where each bank tags ports from its own pending lines (the
 cross-bank arc of A0's worst paths, run 22). Release 1.0 (tag `v1.0`)
 reports `make signoff` of commit a2877ca (run 18).
 
-Run 29 is `make signoff` of commit 4691eba, restarted at the global-route
-stage in run 26's clone, whose earlier stages it kept since their inputs had
-not changed. Both revisions meet setup and hold after the routed ECO
-(A0 +1.9 ps, B0 +4.3 ps at SS on the flow's extraction). The two sign-off
-runs that `make signoff` started were stopped: B0's was killed by the kernel
-for lack of memory beside three other sign-off runs, and A0's was then
-stopped to free memory. `signoff run --record` of each revision on run 29's
-databases, with `signoff/pending` emptied of the three rows that nothing
-failed under any more, ended SIGNOFF PASS for both revisions (Status), and
-wrote run 29's figures to `runs/signoff.csv`. A second `make signoff`, to show that the record
-repeats, and the release run for tag `v1.1` have not been run.
+Release 1.1 (tag `v1.1`) is commit a6bbc79's flow: `make signoff` of a
+clean checkout of it with an empty `build/` (run 31) built both revisions from the RTL to GDS and ended
+SIGNOFF PASS for both (Status), and `signoff run --release` of both revisions
+ended SIGNOFF PASS (run 30, on run 29's databases, which run 31 repeats byte
+for byte in the DEF).
 
 ## RTL freeze
 
@@ -52,7 +50,7 @@ test.
 
 ## Targets
 
-| Target | Limit | A0 (run 29, commit 4691eba) | B0 (run 29, commit 4691eba) |
+| Target | Limit | A0 (run 31, commit a6bbc79) | B0 (run 31, commit a6bbc79) |
 |---|---|---|---|
 | Directory clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +1.9 ps in `func` at SS, from `core.tracker.final_pending[13]` to `core.results.output_stage[3].out_held[24]` (run 26: -5.6 ps); `shift` meets, +878.7 ps (an estimate where a path touches an SRAM, whose view is typical only) | setup slack +4.5 ps in `func` at SS, from `host_rxlinkactivereq` into `host_link.credits_out[1]` (run 26: -49.3 ps); `shift` meets, +875.5 ps |
 | Hold | 8 ps uncertainty, SS and FF | met in both modes at every corner, worst +2.7 ps at FF (`mem_rid[0]` to the spill engine's `pick_entry[0]`) | met in both modes at every corner, worst +3.1 ps at FF (`host_rxsnpflit[45]` into the host link's flit queue) |
@@ -94,7 +92,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Rumur.
 | `make clock-tree` | the routed tree's insertion delay, skew, clock transition at TT and SS, derate cost on the worst setup paths and leaf sizes (a report) |
 | `make check-floorplan`, `make check-layout` | the project's floorplan, pin, scan, Vt and layer rules on the placed or the routed database |
 | `make scan-shift`, `make reset-xsim` | shift through all nine chains, and the four-state reset simulation, on a netlist written from the database (`SDIR_DFT_ODB` picks it) |
-| `make images` | the layout picture of the placed database |
+| `make images` | the layout picture (macros, cells coloured by unit, pin edges) of the placed database, or of the one that `IMAGE_ODB` names |
 
 ## Layout of the repository
 
@@ -119,46 +117,49 @@ the hand-off views. `make verify` passes: the bench passes 16 of 16 items,
 coverage meets the 90% bars for lines and branches, and the mutant check
 catches 29 of 30 over all modules and 20 of 20 in control logic.
 
-`make signoff` of commit 4691eba (run 29) restarted at the global-route stage
-in run 26's clone, since its earlier stages' inputs had not changed, and built
-both revisions from there to GDS in 3 h 3 min. Both revisions met setup and
-hold on the flow's extraction after the routed ECO. Its own two sign-off runs
-did not finish: B0's was killed by the kernel for lack of memory beside three
-other sign-off runs, and A0's was stopped to free memory. With
-`signoff/pending` emptied of its three rows, under which nothing failed any
-more, `signoff run --record` of each revision on run 29's databases ended:
+`make signoff` of a clean checkout of commit a6bbc79 (run 31), with `build/`
+empty, built both revisions from the RTL to GDS in 3 h 48 min, repeating run
+29 stage by stage (each revision's `final.def` is byte for byte run 29's),
+and ended with status 0 and:
 
 ```
-SIGNOFF PASS sdir: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS sdir_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS sdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sdir_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
-and wrote run 29's figures to `runs/signoff.csv`. Both runs passed, among
-the rest, equivalence and the RTL comparison of the final netlist, gate
-simulation of both netlists (24 of 24), crossings, structure, LVS, routing,
-power, IR drop, the grid, the SDC, the corners, slack in both modes at every
-corner, data slew, clock slew and port-register skew, and B0 its frozen
-comparison with A0 (logic and pin order). The record check, which compares a
-run with `runs/signoff.csv`, is not applicable in a run that writes it: a
-second `make signoff` of the same commit must show it.
+Both runs compared the project with the locked limits and all 30 recorded
+figures with `runs/signoff.csv` (written from run 29's databases); every
+figure of the two reports equals run 29's but the RTL simulation's run time.
+`signoff run --release` of both revisions on run 29's databases ended with the
+same two verdicts (run 30). Both passed, among the rest, equivalence and the
+RTL comparison of the final netlist, gate simulation of both netlists (24 of
+24), crossings, structure, LVS, routing, the kit's DRC deck, power, IR drop,
+the grid, the SDC, the corners, slack in both modes at every corner, data
+slew, clock slew and port-register skew, and B0 its frozen comparison with A0
+(logic and pin order). Not applicable, with signoff's reasons: `antenna` (the
+kit has no antenna rules), `rebuilt` (no committed view is listed), `levels`
+(no macro is a hardened block), `faults` (the project lists no fault of its
+own) and, on A0, `frozen` (it freezes nothing).
 
 The project's own checks pass on both routed databases: `check-layout`,
 `scan-shift` (9 chains), `reset-xsim`, `port-skew` (A0: none of 2,262 port
 registers beyond 30 ps, worst 27.2 ps; B0: 8 beyond, worst 45.6 ps),
 `clock-tree` (a report) and, on B0, `check-b0-pins` (898 west, north and
-south pins on A0's coordinates and layers, 120 east pins in A0's order).
+south pins on A0's coordinates and layers, 120 east pins in A0's order), all
+in run 31.
 
 Known weaknesses:
 
 - Setup meets on both revisions with small margins after the routed ECO
-  (run 29, flow's extraction: A0 +1.9 ps, B0 +4.3 ps). The ECO now moves
+  (runs 29 and 31, flow's extraction: A0 +1.9 ps, B0 +4.3 ps). The ECO moves
   clock edges: it delays the registers that capture the worst paths where
   their paths out have room (one buffer per leaf), so A0's `correct_state`
   class and B0's reached their margins through clock skew, and the ECO's
   repair of the data paths is by sizing only. On run 26's routed A0 the same
   ECO, then with a 5 ps sizing margin, left bank 1's SRAM addresses at
   -13.0 ps where its own count read +5.5 ps (run 28); the margin is 20 ps
-  since, and run 29 is the only routed result with it.
+  since, and runs 29 and 31 (the same result twice) are the only routed
+  results with it.
 - The global-route repair's incremental reroute can detour changed nets:
   B0's first round read -142.8 ps against -18.8 ps in the repair's own count,
   and its third round lost again (-28.9 to -37.2 ps) before the fourth reached
@@ -237,16 +238,16 @@ Known weaknesses:
 - Hand-off SDC files refer their port delays to an internal register clock
   pin, and the SPEF of both corners is one extraction, since the kit has one
   set of extraction rules.
-- Release 1.0 is tagged with neither revision signed off. Release 1.1 is not
-  tagged: run 29's verdicts come from `signoff run --record` after
-  `make signoff`'s own sign-off runs were stopped, so no run has yet shown
-  that the recorded figures repeat, and no `--release` run has been made.
-  `make handoff` built all twelve views of each revision from run 29's
-  routed databases; none is committed, since `build/` is not.
-- Stage hashes named the files' paths until commit 1b209c7, so a checkout in
-  another folder began again at synthesis; run 29 ran in run 26's own clone
-  for that reason.
+- Release 1.0 is tagged with neither revision signed off. Release 1.1 rests
+  on one clean build (run 31) and one release run (run 30, on run 29's equal
+  databases); the signed-off margins are small (setup +1.9 / +4.5 ps, hold
+  +2.7 / +3.1 ps at sign-off), so a change anywhere in the flow or the tools
+  can take either revision below zero. `make handoff` built all twelve views
+  of each revision from run 31's routed databases; none is committed, since
+  `build/` is not, and no `[[rebuilt]]` view is listed for sign-off to compare.
+- `make signoff` runs both sign-off runs at once (about 10 GB each); beside
+  two more, on a 48 GB machine, the kernel killed one (run 29).
 - CI takes longer than the aim of 20 minutes: a clean clone with an empty
-  HOME passed `.ci/run` in 24 minutes at commit 65d3276, at low priority
-  beside the flows of run 24, and in 57 minutes at commit 240637c, at the
-  lowest priority beside the global and detailed routes of run 26.
+  HOME passed `.ci/run` in 27 minutes at commit a143210 (1,618 s) and in
+  57 minutes at commit 240637c, at the lowest priority beside the global and
+  detailed routes of run 26.
