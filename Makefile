@@ -8,6 +8,7 @@ SIGNOFF_THREADS := 6
 .PHONY: ci ci-flow bench mutants coverage verify model images signoff handoff
 
 include flow/flow.mk
+include eco/eco.mk
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_THREADS)

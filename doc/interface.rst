@@ -330,7 +330,8 @@ carries the read data (or the write data for a write), with ``hop`` 0.
 A request that arrives while the node is still busy, or while the directory is
 in reset or running its initialization walk, is answered at once in its own
 slot, with ``error`` set and ``data`` 1 (busy) or 2 (directory not ready). A
-read of an unused address returns 0.
+read of an unused address returns 0. In the ECO revision of B0, 0x11 is
+``AGENT_ENABLE`` and no longer an unused address.
 
 Registers
 ~~~~~~~~~
@@ -363,6 +364,9 @@ Address   Name              Reset   Fields
                                     next SRAM write of that bank has the first
                                     bit, and with ``double`` the second one
                                     too, inverted; ``arm`` then clears
+0x11      ``AGENT_ENABLE``  0xFFFF  ECO revision of B0 only. [15:0] one bit
+                                    for each agent; an agent whose bit is 0
+                                    is never snooped (see Agent enable)
 ========  ================  ======  ===========================================
 
 ``STATUS.broadcast`` is 1 unless ``CTRL.enable`` is 1, ``init_done`` is 1 and
@@ -447,6 +451,66 @@ goes to all 16 agents. ReadShared sends SnpShared, and ReadUnique and
 CleanUnique send SnpUnique, to the other 15 agents. Evict and WriteBack are
 completed without a snoop. Completions carry ``broadcast``. Lines are still
 serialized as below.
+
+Agent enable
+~~~~~~~~~~~~
+
+This section holds for the ECO revision of B0 only. A0 and B0 as released have
+no ``AGENT_ENABLE`` register, and every agent may be snooped.
+
+A cluster can be built with fewer than 16 agents, and an agent can be powered
+down. An absent agent never answers a snoop, so ``AGENT_ENABLE`` names the
+agents that may be snooped. The enable is applied to the targets of every
+snoop as it is formed, and nowhere else:
+
+- A host snoop is sent to the entry's set ANDed with ``AGENT_ENABLE``. When
+  that is empty, the host snoop is answered at once with resp I, as for a line
+  with no holder.
+- The snoops of ReadShared, ReadUnique and CleanUnique go to the agents of the
+  table above ANDed with ``AGENT_ENABLE``. When that is empty, the request is
+  completed without a snoop.
+- In broadcast mode a host snoop goes to every enabled agent, and ReadShared,
+  ReadUnique and CleanUnique snoop every enabled agent other than the
+  requester.
+
+``targets`` is never zero. The enable has no effect on lookups, spills, fills
+or the entries, which are written exactly as in the released revisions, and a
+request from an agent whose bit is 0 is served as from any other agent.
+
+A write of ``AGENT_ENABLE`` takes effect when the node does the access: every
+snoop formed after it uses the new value. The ring response to the write is
+sent only after every transaction that held a tracker entry at that time has
+ended, so every filtered snoop formed with the old value has been sent and
+answered, even one that was waiting for ``acc_snp_ready``. The response can
+therefore wait as long as a snoop or a completion waits at the pins. The node
+is busy until then, and other requests for it are answered with ``error`` and
+``data`` 1.
+
+Software clears an agent's bit only after the agent has written back and
+evicted every line that it holds and while it has no request outstanding, and
+sets it only while the agent holds no line. It powers an agent down only after
+the ring response to the write that cleared its bit. Under this rule a
+disabled agent holds no line, so each entry stays a superset of the holders.
+When the rule is broken the block still answers every request and snoop and
+never waits for a disabled agent, but coherence is lost for the lines that a
+disabled agent holds: it is not snooped, so it can keep a copy after another
+agent is granted the line unique or after a host snoop has been answered, and
+dirty data that it holds is not returned. A request that a disabled agent has
+outstanding is completed on its port as usual, and the cluster must accept
+that completion.
+
+A directory reset returns ``AGENT_ENABLE`` to 0xFFFF, and the directory then
+serves in broadcast mode, which snoops every enabled agent. By integration
+rule, as for ``NODE_ID``, software writes ``AGENT_ENABLE`` after the
+initialization walk and before the host activates the snoop channel and
+before the cluster presents a request, so that no snoop reaches an absent
+agent. Writes during the walk are refused with ``data`` 2. A ring reset
+during a write of ``AGENT_ENABLE`` leaves the write taken or not, as for any
+register, and the write is then not answered.
+
+With ``AGENT_ENABLE`` at its reset value the ECO revision is cycle for cycle
+the released B0 at every pin, except that a ring read of address 0x11 returns
+0xFFFF where the released revisions return 0.
 
 Ordering
 ~~~~~~~~
