@@ -26,6 +26,8 @@ verify:
 model:
 	model/run.sh
 	tests/cases/model_without_fence.sh
+	tests/cases/model_without_enable_wait.sh
+	tests/cases/model_enable_at_snoop.sh
 
 # The flow in CI has its own build folder and places without timing-driven mode, so
 # that it finishes next to the mutant runs within the CI time.
@@ -57,21 +59,25 @@ images: $(IMAGE_ODB)
 
 # A0 and B0 from the sources to GDS, side by side: B0 takes its pins from A0's
 # floorplan and its chain order from A0's stitched database, and places globally
-# while A0 does. Then each one's whole sign-off run and the project's own checks on
-# its routed database and netlist, and the B0 pin check. The own checks run even
-# when sign-off fails.
+# while A0 does. The agent-enable ECO is synthesized beside them and then edits
+# B0's routed database. Each level's whole sign-off run follows, two at a time (three
+# of about 10 GB each beside the flow are too many for a 48 GB machine), and the
+# project's own checks on each routed database and netlist, with the B0 pin check on
+# B0 and on the ECO. The own checks run even when sign-off fails.
 SIGNOFF_B0 := SDIR_REVISION=B0 SDIR_BUILD=$(CURDIR)/build/flow_b0
 signoff:
 	status=0
 	$(MAKE) floorplan
 	$(MAKE) $(SDIR_SCAN_SOURCE) > build/make_a0.log 2>&1 & a0=$$!
 	$(MAKE) $(SIGNOFF_B0) $(CURDIR)/build/flow_b0/global_place.odb > build/make_b0.log 2>&1 & b0=$$!
+	$(MAKE) eco-synth > build/make_eco.log 2>&1
 	wait $$a0 || { tail -20 build/make_a0.log; exit 1; }
 	wait $$b0 || { tail -20 build/make_b0.log; exit 1; }
 	$(MAKE) gds >> build/make_a0.log 2>&1 & a0=$$!
 	$(MAKE) $(SIGNOFF_B0) gds >> build/make_b0.log 2>&1 & b0=$$!
-	wait $$a0 || { tail -20 build/make_a0.log; exit 1; }
 	wait $$b0 || { tail -20 build/make_b0.log; exit 1; }
+	$(MAKE) eco-slack eco >> build/make_eco.log 2>&1 & eco=$$!
+	wait $$a0 || { tail -20 build/make_a0.log; exit 1; }
 	signoff run $(CONFIG) --out build/signoff/sdir -j $(SIGNOFF_THREADS) > build/signoff_a0.log 2>&1 & a0=$$!
 	signoff run signoff/sdir_b0.toml --out build/signoff/sdir_b0 -j $(SIGNOFF_THREADS) > build/signoff_b0.log 2>&1 & b0=$$!
 	$(MAKE) SDIR_DFT_ODB=$(SDIR_BUILD)/final.odb check-layout scan-shift reset-xsim || status=1
@@ -79,13 +85,19 @@ signoff:
 	$(MAKE) $(SIGNOFF_B0) SDIR_DFT_ODB=$(CURDIR)/build/flow_b0/final.odb check-layout scan-shift reset-xsim || status=1
 	$(MAKE) $(SIGNOFF_B0) SDIR_B0_PINS_ODB=$(CURDIR)/build/flow_b0/final.odb check-b0-pins || status=1
 	$(MAKE) $(SIGNOFF_B0) port-skew clock-tree || status=1
+	wait $$eco || { tail -20 build/make_eco.log; exit 1; }
+	$(MAKE) eco-checks || status=1
 	wait $$a0 || status=1
 	tail -3 build/signoff_a0.log
+	signoff run signoff/sdir_b0_eco.toml --out build/signoff/sdir_b0_eco -j $(SIGNOFF_THREADS) > build/signoff_b0_eco.log 2>&1 & eco=$$!
 	wait $$b0 || status=1
 	tail -3 build/signoff_b0.log
+	wait $$eco || status=1
+	tail -3 build/signoff_b0_eco.log
 	exit $$status
 
-# hand-off views of both revisions
+# hand-off views of both revisions and of the ECO
 handoff:
 	$(MAKE) handoff-revision
 	$(MAKE) $(SIGNOFF_B0) handoff-revision
+	$(MAKE) eco-handoff

@@ -365,8 +365,8 @@ Address   Name              Reset   Fields
                                     bit, and with ``double`` the second one
                                     too, inverted; ``arm`` then clears
 0x11      ``AGENT_ENABLE``  0xFFFF  ECO revision of B0 only. [15:0] one bit
-                                    for each agent; an agent whose bit is 0
-                                    is never snooped (see Agent enable)
+                                    for each agent, 1 if it may be snooped
+                                    (see Agent enable)
 ========  ================  ======  ===========================================
 
 ``STATUS.broadcast`` is 1 unless ``CTRL.enable`` is 1, ``init_done`` is 1 and
@@ -455,12 +455,12 @@ serialized as below.
 Agent enable
 ~~~~~~~~~~~~
 
-This section holds for the ECO revision of B0 only. A0 and B0 as released have
-no ``AGENT_ENABLE`` register, and every agent may be snooped.
+This section and the register ``AGENT_ENABLE`` hold for the ECO revision of B0
+only. In A0 and B0 as released every agent may be snooped.
 
 A cluster can be built with fewer than 16 agents, and an agent can be powered
 down. An absent agent never answers a snoop, so ``AGENT_ENABLE`` names the
-agents that may be snooped. The enable is applied to the targets of every
+agents that may be snooped. The enable is applied to the targets of each
 snoop as it is formed, and nowhere else:
 
 - A host snoop is sent to the entry's set ANDed with ``AGENT_ENABLE``. When
@@ -473,44 +473,51 @@ snoop as it is formed, and nowhere else:
   ReadUnique and CleanUnique snoop every enabled agent other than the
   requester.
 
-``targets`` is never zero. The enable has no effect on lookups, spills, fills
-or the entries, which are written exactly as in the released revisions, and a
-request from an agent whose bit is 0 is served as from any other agent.
+The enable has no effect on lookups, spills or fills. Entries are written as
+if every agent of the table had been snooped: after an invalidating host
+snoop the state is I, after a sharing host snoop a U becomes S, ReadUnique and
+CleanUnique leave only the requester, and an agent that was not snooped stays
+in the set otherwise, since it gave no answer. A request from an agent whose
+bit is 0 is served as from any other agent, though the rule below does not
+allow one.
 
-A write of ``AGENT_ENABLE`` takes effect when the node does the access: every
-snoop formed after it uses the new value. The ring response to the write is
-sent only after every transaction that held a tracker entry at that time has
-ended, so every filtered snoop formed with the old value has been sent and
-answered, even one that was waiting for ``acc_snp_ready``. The response can
-therefore wait as long as a snoop or a completion waits at the pins. The node
-is busy until then, and other requests for it are answered with ``error`` and
-``data`` 1.
+A write of ``AGENT_ENABLE`` takes effect between the arrival of its request
+packet and its response: a snoop formed in that time may use either value, and
+every snoop, completion without a snoop and resp I sent at once that is formed
+after the response uses the new value. The response is sent only after every
+transaction that held a tracker entry when the write took effect has ended,
+so every filtered snoop formed with the old value has been sent and answered.
+It can therefore wait as long as a filtered snoop, a completion or a host
+response waits at the pins. The node is busy until then.
 
 Software clears an agent's bit only after the agent has written back and
 evicted every line that it holds and while it has no request outstanding, and
-sets it only while the agent holds no line. It powers an agent down only after
-the ring response to the write that cleared its bit. Under this rule a
-disabled agent holds no line, so each entry stays a superset of the holders.
-When the rule is broken the block still answers every request and snoop and
-never waits for a disabled agent, but coherence is lost for the lines that a
-disabled agent holds: it is not snooped, so it can keep a copy after another
-agent is granted the line unique or after a host snoop has been answered, and
-dirty data that it holds is not returned. A request that a disabled agent has
-outstanding is completed on its port as usual, and the cluster must accept
-that completion.
+sets it only while the agent holds no line. A disabled agent presents no
+request until its bit is set again. Software powers an agent down only after
+the response to the write that cleared its bit, and powers it up before the
+write that sets it. Under this rule a disabled
+agent holds no line, so each entry stays a superset of the holders. When this
+rule is broken, every transaction still ends, but coherence is
+lost for the lines that a disabled agent holds: it is not snooped, so it can
+keep a copy after another agent is granted the line unique or after a host
+snoop has been answered, and dirty data that it holds is not returned. A
+request that a disabled agent has outstanding is completed on its port as
+usual, and the cluster must accept that completion. A snoop that was sent to
+an agent must be answered whatever its bit is now. If an agent is powered down
+before that response, a snoop already sent to it and the write's response wait
+for ever, and only a directory reset recovers.
 
-A directory reset returns ``AGENT_ENABLE`` to 0xFFFF, and the directory then
-serves in broadcast mode, which snoops every enabled agent. By integration
-rule, as for ``NODE_ID``, software writes ``AGENT_ENABLE`` after the
-initialization walk and before the host activates the snoop channel and
-before the cluster presents a request, so that no snoop reaches an absent
-agent. Writes during the walk are refused with ``data`` 2. A ring reset
-during a write of ``AGENT_ENABLE`` leaves the write taken or not, as for any
-register, and the write is then not answered.
+A directory reset returns ``AGENT_ENABLE`` to its reset value, and the
+directory then serves in broadcast mode, which snoops every enabled agent. By
+integration rule, as for ``NODE_ID``, software writes ``AGENT_ENABLE`` after
+the initialization walk and before the host activates the snoop channel and
+the cluster presents a request, so that no snoop reaches an absent agent.
 
-With ``AGENT_ENABLE`` at its reset value the ECO revision is cycle for cycle
-the released B0 at every pin, except that a ring read of address 0x11 returns
-0xFFFF where the released revisions return 0.
+In functional operation, with ``AGENT_ENABLE`` at its reset value and no
+access to address 0x11, the ECO revision is cycle for cycle the released B0 at
+every pin. A read of 0x11 returns the register where the released revisions
+return 0 for an unused address, and a write of 0x11 is answered as above where
+they answer at once.
 
 Ordering
 ~~~~~~~~

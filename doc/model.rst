@@ -2,20 +2,22 @@ Protocol models
 ===============
 
 The directory protocol and the bank pipeline are checked with Rumur before
-their RTL is written. Two Murphi models stand in ``model/``.
-``sdir_messages.m`` holds the messages between the agents, the host, the
-directory and DRAM, with every lookup, install and replay as one atomic step.
-``sdir_pipeline.m`` holds one bank cycle by cycle, with the stalls and bypasses
-that the plan states and the changes listed under Decisions below. Both are
-kept at the smallest size at which requests collide on a line and on a way.
+their RTL is written. Two Murphi models of A0 and B0 as released stand in
+``model/``. ``sdir_messages.m`` holds the messages between the agents, the
+host, the directory and DRAM, with every lookup, install and replay as one
+atomic step. ``sdir_pipeline.m`` holds one bank cycle by cycle, with the stalls
+and bypasses that the plan states and the changes listed under Decisions below.
+Both are kept at the smallest size at which requests collide on a line and on
+a way. A third model, ``sdir_agent_enable.m``, is the message model of the ECO
+revision of B0 (see `Agent enable model`_).
 
-Both models are run by ``model/run.sh`` (``make model``). It translates each model with
+The models are run by ``model/run.sh`` (``make model``). It translates each model with
 ``rumur --threads 4 --deadlock-detection stuck``, compiles the C with
 ``gcc -O2 -mcx16`` and runs it with a limit of 300 s, all in
 ``build/model/``. It prints the states, rules fired and seconds of each model,
 and exits non-zero when a model reports an error, ends without a verdict, runs
 out of time or a tool is missing. Model files given as arguments are checked
-instead of the two defaults.
+instead of the three defaults.
 
 Message model
 -------------
@@ -380,3 +382,181 @@ check only the pins.
        its install and that acceptance. The spill and fill engine then passes
        a fill only when every spill that it accepted before the request has
        its write response. Together these give the fence of the models.
+
+Agent enable model
+------------------
+
+``sdir_agent_enable.m`` is the message model of the ECO revision of B0, which
+adds ``AGENT_ENABLE`` as the interface specification gives it under Agent
+enable. It is ``sdir_messages.m`` with the register, the software that writes
+it and the power state of each agent added. ``sdir_messages.m`` is left as it
+is and stays the model of the released revisions.
+
+The enable is applied where a transaction forms its targets, at its lookup, so
+the tracker entry's targets and the snoop that it sends are the same set.
+Entries are written as before. A write of ``AGENT_ENABLE`` changes one bit,
+takes effect at once for every later lookup, and samples the valid bits of the
+tracker entries. Its ring response waits until every sampled entry has freed,
+and the node takes no other write until then. Software powers the agent down
+at that response, and the agent then never answers again. A snoop formed
+before the write can wait in its tracker entry for as long as the model
+chooses before it is sent, which is a snoop held behind ``acc_snp_ready`` low.
+The model's cover property counts the states in which such a snoop names the
+agent being disabled.
+
+Under the software rule a disabled agent holds no line, so a snoop can name
+it only when an entry lists it without its holding the line. With two agents
+the entries are exact, so the model may spill an S entry to DRAM widened to
+both agents. This stands in for the group format of the DRAM
+byte: when agents 12 and 13 share a line, its byte names the group of agents
+12 to 15, and after a fill agent 14 is listed without ever having held the
+line.
+
+=========================  =====  ===========================================
+Item                       Size   Note
+=========================  =====  ===========================================
+agents                     2      at most one disabled at a time
+request types              4      ReadShared, ReadUnique, Evict, WriteBack
+bank queue                 1      request
+other sizes                       as in the message model
+=========================  =====  ===========================================
+
+The properties of the message model are kept. The model adds these.
+
+===================================  =========================================
+Property                             Holds when
+===================================  =========================================
+disabled agent holds no line         no agent with its bit clear holds a line
+                                     or has a grant queued for it
+nothing waits for a powered-down     no completion or snoop is queued for a
+agent                                powered-down agent, and no tracker entry
+                                     names it in its targets or waits for its
+                                     answer
+filtered snoop has a target          every filtered snoop names an agent
+every transaction finishes           as before, and every write of
+                                     ``AGENT_ENABLE`` is answered
+===================================  =========================================
+
+Two cases in ``tests/cases/`` run by ``make model`` check that the model finds
+the faults that the register must avoid. ``model_without_enable_wait.sh``
+answers the write at once, and ``model_enable_at_snoop.sh`` forms the targets
+without the enable and applies it to the snoop as it is sent. Both must fail.
+
+=============================  =========  ===========  =======  ==========================
+Run                            States     Rules fired  Seconds  Result
+=============================  =========  ===========  =======  ==========================
+``sdir_agent_enable``          2,551,879  8,077,047    148      no error
+write answered at once         15,785     38,000       1        nothing waits for a
+                                                                powered-down agent fails
+enable applied at the snoop    4,328      9,979        0        nothing waits for a
+                                                                powered-down agent fails
+=============================  =========  ===========  =======  ==========================
+
+The figures are from one run of ``make model`` with four threads. The states
+of a failing run change from run to run, because the threads reach the error
+in a different order. The cover property of ``sdir_agent_enable`` was hit in
+7,795 states.
+
+Left out
+~~~~~~~~
+
+The model leaves out what the message model leaves out, and in particular
+broadcast mode, directory reset with the integration rule for
+``AGENT_ENABLE``, and the ring itself (busy refusals, a ring reset during a
+write). It also leaves out the following, to keep the run under five minutes.
+
+- CleanUnique. The directory serves it as ReadUnique, so its targets are
+  formed and masked in the same way. With CleanUnique the model has 3.6
+  million states and took 239 s.
+- A bank queue of two. With two and with CleanUnique the model has 4.3
+  million states, and the check that every transaction finishes was not run
+  on it.
+- Two agents disabled at once.
+- The wait of a write that sets a bit. That write is answered at once in the
+  model. Its wait is the one modelled for a write that clears a bit and only
+  adds states.
+
+The pipeline model is not extended. The RTL samples the tracker's valid bits
+two cycles after the write, so that a lookup that read the old value has its
+entry by then. That timing is checked by the testbench only.
+
+Decisions
+~~~~~~~~~
+
+#. A disabled agent sends no request until its bit is set again. The
+   specification says when software may clear and set a bit, and that a
+   request from a disabled agent is served as from any other, but not that
+   the agent stays idle in between. With such requests allowed the model
+   fails at once: a disabled agent is granted S, and the next ReadUnique of
+   the other agent leaves it out of its snoop, so two agents hold the line.
+#. Software powers an agent up before the write that sets its bit, and the
+   model powers it down at the response to the write that clears it.
+   Powering down later or up earlier adds no case, because no snoop to the
+   agent is formed while its bit is clear.
+#. The write takes effect and samples the tracker in one step, between two
+   lookups, since lookups are atomic in this model.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The cases below come from the shortest traces of the two failing variants,
+from runs with one thread. They are written for the testbench of the ECO
+revision and are not yet in it. Each one runs with
+filtering enabled and ``AGENT_ENABLE`` at 0xFFFF at the start. Lines B, B2
+and B3 and four more lines X1 to X4 map to one bank and set. The model's agent
+that holds the line stands for agents 12 and 13, and the model's agent that is
+disabled stands for agent 14. Agent 14 follows the software rule throughout.
+
+``enable_write_answered_early`` (write answered at once)
+   #. Agents 12 and 13 send ReadShared to B, on ``acc0_req`` and ``acc1_req``,
+      and both get S. Agent 0 then sends ReadShared to X1 to X4, and to more
+      lines of the set if needed, until B's spill is seen on ``mem_aw`` and
+      ``mem_w`` and has its write response. The spilled byte must be 0xA3
+      (kind 3, the group of agents 12 to 15). B2 is made the same way.
+   #. ``acc_snp_ready`` is held low.
+   #. The host sends SnpShared to B. B is filled with 0xA3, and a filtered
+      snoop with ``targets`` 0xF000 and ``host`` 1 is presented on
+      ``acc_snp_valid`` and held.
+   #. Software writes ``AGENT_ENABLE`` with 0xBFFF over the ring. Agent 14
+      holds no line and has no request.
+   #. ``acc_snp_ready`` stays low for 200 cycles after the write, and is then
+      raised. Agents 12 and 13 answer SC, and agents 14 and 15 answer I.
+   #. After the ring response, the bench powers agent 14 down (its port model
+      stops answering) and the host sends SnpShared to B2.
+
+   Expected: the held snoop leaves with ``targets`` 0xF000, unchanged by the
+   write. No ring response comes while it is held. The response has no
+   ``error`` and comes only after all four answers and the SnpResp for B
+   (``resp`` 1) on ``host_txrspflit``. The snoop for B2 has ``targets``
+   0xB000, and the host gets its SnpResp. Without the wait the response comes
+   while the snoop is held, agent 14 is powered down before the snoop leaves,
+   and the host never gets a response for B.
+
+   The same case in broadcast mode needs no spill: before filtering is
+   enabled, a host SnpShared to any line is sent to ``targets`` 0xFFFF, and
+   the checks are the same. A third round holds ``acc0_cmp_ready`` low instead,
+   with a ReadShared from agent 12 to B2 completing, and checks that the
+   response waits until that completion is accepted.
+
+``enable_at_snoop_output`` (enable applied to the snoop as it leaves)
+   #. B is given the byte 0xA3 as in the first case.
+   #. The fill of B is held back on ``mem_r``, and the host sends SnpShared to
+      B, so that B's lookup comes after the write below.
+   #. Software writes ``AGENT_ENABLE`` with 0xBFFF. No tracker entry is valid,
+      so the response comes without waiting, and the bench powers agent 14
+      down.
+   #. The fill is released.
+
+   Expected: the filtered snoop for B has ``targets`` 0xB000 and never names
+   agent 14. The SnpResp for B is sent once agents 12, 13 and 15 have
+   answered. With the enable at the snoop output the snoop has the same
+   targets, but the tracker entry still waits for agent 14 and no SnpResp is
+   sent.
+
+   With the check above removed, the same variant fails next on a filtered
+   snoop whose ``targets`` is 0. The bench covers it in a second round. B3
+   is given the byte 0xA3 as B was, and agents 12 and 13 send Evict to B3, so
+   its set is agents 14 and 15. Software writes 0x3FFF. The host then sends
+   SnpShared to B3, and agent 0 sends ReadUnique to B3. Expected: no filtered
+   snoop is sent for B3. The host gets SnpResp with ``resp`` 0 at once, and
+   agent 0 gets U without a snoop.

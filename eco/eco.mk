@@ -20,3 +20,134 @@ $(SDIR_ECO_SOURCE)/patched: $(SDIR_ECO_SOURCE)/patched.hash
 		patch -p1 --no-backup-if-mismatch -s -d $(SDIR_ECO_SOURCE) < $$patch || exit 1; \
 	done
 	touch $@
+
+# synthesis of the patched copy, with the frozen flow's settings
+SDIR_ECO_SYNTH := $(SDIR_ECO)/synth
+SDIR_ECO_NETLIST := $(SDIR_ECO_SYNTH)/results/asap7/sdir/base/1_2_yosys.v
+SDIR_ECO_RTL := $(addprefix $(SDIR_ECO_SOURCE)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SDIR_ROOT)/design.json))
+
+.PHONY: eco-synth
+eco-synth: $(SDIR_ECO_NETLIST)
+
+$(SDIR_ECO_SYNTH)/synth.hash: $(SDIR_ECO_SOURCE)/patched sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_RTL) $(SDIR_ROOT)/flow/config.mk $(SDIR_ROOT)/flow/synth.tcl,$(SDIR_DONT_USE) $(SDIR_PERIOD))
+
+$(SDIR_ECO_NETLIST): $(SDIR_ECO_SYNTH)/synth.hash
+	$(SDIR_ORFS) WORK_HOME=$(SDIR_ECO_SYNTH) VERILOG_FILES="$(SDIR_ECO_RTL)" clean_synth
+	mkdir -p $(SDIR_ECO_SYNTH)/logs
+	$(SDIR_ORFS) WORK_HOME=$(SDIR_ECO_SYNTH) VERILOG_FILES="$(SDIR_ECO_RTL)" synth > $(SDIR_ECO_SYNTH)/logs/synth.log 2>&1 \
+		|| (tail -20 $(SDIR_ECO_SYNTH)/logs/synth.log; exit 1)
+	test -s $@
+
+# the ECO on B0's routed database, as make rebuilds it
+# The edit writes eco.odb in the ECO's own build folder, and the frozen flow's ECO
+# route and final stages take it from there unchanged.
+SDIR_ECO_BUILD := $(SDIR_ROOT)/build/flow_b0_eco
+SDIR_B0_BUILD := $(SDIR_ROOT)/build/flow_b0
+SDIR_ECO_RUN = SDIR_BUILD=$(SDIR_ECO_BUILD) SDIR_REVISION=B0 /usr/bin/time -f "$(1) %e s" -o $(SDIR_ECO_BUILD)/logs/$(1).time \
+	$(SDIR_OPENROAD) $(2) > $(SDIR_ECO_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(SDIR_ECO_BUILD)/logs/$(1).log; exit 1)
+
+.PHONY: eco eco-slack eco-b0
+eco: $(SDIR_ECO_BUILD)/final.gds
+
+# B0 up to its routed database, in its own make
+eco-b0:
+	$(MAKE) SDIR_REVISION=B0 SDIR_BUILD=$(SDIR_B0_BUILD) $(SDIR_B0_BUILD)/final.odb
+
+# r_targets slack at SS on B0's extracted database, before the edit
+eco-slack: $(SDIR_ECO_BUILD)/reports/targets_slack_b0.rpt
+
+$(SDIR_ECO_BUILD)/reports/targets_slack_b0.rpt: $(SDIR_B0_BUILD)/final.odb $(SDIR_ROOT)/eco/agent_enable_slack.tcl
+	mkdir -p $(SDIR_ECO_BUILD)/logs $(SDIR_ECO_BUILD)/reports
+	SDIR_SLACK_DB=$(SDIR_B0_BUILD)/final.odb SDIR_SLACK_SPEF=$(SDIR_B0_BUILD)/final.spef SDIR_SLACK_REPORT=$@ \
+		$(SDIR_OPENROAD) $(SDIR_ROOT)/eco/agent_enable_slack.tcl > $(SDIR_ECO_BUILD)/logs/targets_slack_b0.log 2>&1 \
+		|| (tail -20 $(SDIR_ECO_BUILD)/logs/targets_slack_b0.log; exit 1)
+	cat $@
+
+$(SDIR_ECO_BUILD)/eco.hash: $(SDIR_ECO_NETLIST) sdir-force
+	$(call sdir_input_hash,$(SDIR_B0_BUILD)/final.odb $(SDIR_B0_BUILD)/final.spef $(SDIR_ECO_NETLIST) \
+		$(SDIR_ROOT)/eco/agent_enable_edit.tcl $(SDIR_ROOT)/flow/wire_length.tcl $(SDIR_SETTINGS))
+
+$(SDIR_ECO_BUILD)/eco.odb: $(SDIR_ECO_BUILD)/eco.hash
+	mkdir -p $(SDIR_ECO_BUILD)/logs $(SDIR_ECO_BUILD)/reports
+	rm -f $@
+	SDIR_ECO_START=$(SDIR_B0_BUILD)/final.odb SDIR_ECO_SPEF=$(SDIR_B0_BUILD)/final.spef SDIR_ECO_NETLIST=$(SDIR_ECO_NETLIST) \
+		$(call SDIR_ECO_RUN,eco,$(SDIR_ROOT)/eco/agent_enable_edit.tcl)
+	test -s $@
+
+$(SDIR_ECO_BUILD)/eco_route.hash: $(SDIR_ECO_BUILD)/eco.odb sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/eco.odb $(SDIR_ROOT)/flow/eco_route.tcl $(SDIR_SETTINGS))
+
+$(SDIR_ECO_BUILD)/eco_route.odb: $(SDIR_ECO_BUILD)/eco_route.hash
+	rm -f $@
+	$(call SDIR_ECO_RUN,eco_route,$(SDIR_ROOT)/flow/eco_route.tcl)
+	test -s $@
+
+$(SDIR_ECO_BUILD)/final.hash: $(SDIR_ECO_BUILD)/eco_route.odb sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/eco_route.odb $(SDIR_ROOT)/flow/final.tcl $(SDIR_SETTINGS))
+
+$(SDIR_ECO_BUILD)/final.odb: $(SDIR_ECO_BUILD)/final.hash
+	rm -f $@
+	$(call SDIR_ECO_RUN,final,$(SDIR_ROOT)/flow/final.tcl)
+	test -s $@
+
+$(SDIR_ECO_BUILD)/final.gds: $(SDIR_ECO_BUILD)/final.odb
+	mkdir -p $(SDIR_ECO_BUILD)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(SDIR_ECO_BUILD)/objects/klayout.lyt --lef-files $(SDIR_LEFS) \
+		--reference-dir $(SDIR_ECO_BUILD) --map-files $(wildcard $(PLATFORM_DIR)/*map) \
+		> $(SDIR_ECO_BUILD)/logs/gds.log 2>&1
+	rm -f $@
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sdir -rd in_def=$(SDIR_ECO_BUILD)/final.def -rd in_files="$(SDIR_CELL_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(SDIR_ECO_BUILD)/objects/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(SDIR_ECO_BUILD)/logs/gds.log 2>&1 || (tail -20 $(SDIR_ECO_BUILD)/logs/gds.log; exit 1)
+	test -s $@
+
+# the project's own checks on the ECO's routed database
+# They call the scripts directly: the frozen flow's targets would take this build
+# folder for a flow of their own and rebuild it from synthesis.
+SDIR_ECO_DFT := $(SDIR_ROOT)/build/dft/flow_b0_eco
+
+.PHONY: eco-checks
+eco-checks: $(SDIR_ECO_BUILD)/final.odb
+	SDIR_REVISION=B0 SDIR_CHECK_ODB=$< $(SDIR_CHECK)
+	mkdir -p $(SDIR_ECO_DFT)
+	rm -f $(SDIR_ECO_DFT)/final.v
+	printf 'source $$::env(SDIR_ROOT)/flow/read_libraries.tcl\nread_db %s\nwrite_verilog %s\n' $< $(SDIR_ECO_DFT)/final.v \
+		| openroad -no_init -no_splash -exit > $(SDIR_ECO_DFT)/netlist.log 2>&1
+	if grep "ERROR" $(SDIR_ECO_DFT)/netlist.log; then exit 1; fi
+	test -s $(SDIR_ECO_DFT)/final.v
+	scripts/scan_shift.py $(SDIR_ECO_DFT)/final.v --work $(SDIR_ECO_DFT)/scan_shift
+	scripts/reset_xsim.sh $(SDIR_ECO_DFT)/final.v $(SDIR_ECO_DFT)/reset_xsim
+	SDIR_PINS_A0=$(SDIR_ROOT)/build/flow/floorplan.odb SDIR_PINS_B0=$< $(SDIR_PIN_CHECK)
+	SDIR_SKEW_DB=$< SDIR_SKEW_SPEF=$(SDIR_ECO_BUILD)/final.spef SDIR_SKEW_LIMIT=30 \
+		$(SDIR_OPENROAD) $(SDIR_ROOT)/scripts/port_skew.tcl > $(SDIR_ECO_BUILD)/reports/port_skew.rpt 2>&1
+	grep -E "registers" $(SDIR_ECO_BUILD)/reports/port_skew.rpt
+	SDIR_CLOCK_DB=$< SDIR_CLOCK_SPEF=$(SDIR_ECO_BUILD)/final.spef \
+		$(SDIR_OPENROAD) $(SDIR_ROOT)/scripts/clock_tree_report.tcl > $(SDIR_ECO_BUILD)/reports/clock_tree.rpt 2>&1
+	grep -A3 "insertion delay" $(SDIR_ECO_BUILD)/reports/clock_tree.rpt
+
+# hand-off views of the ECO level, by the frozen flow's view script
+SDIR_ECO_HANDOFF := $(SDIR_ROOT)/build/handoff/B0_ECO
+SDIR_ECO_VIEW = SDIR_BUILD=$(SDIR_ECO_BUILD) SDIR_HANDOFF=$(SDIR_ECO_HANDOFF) $(1) $(SDIR_OPENROAD) $(SDIR_ROOT)/flow/handoff.tcl
+
+.PHONY: eco-handoff
+eco-handoff: $(SDIR_ECO_BUILD)/final.gds
+	rm -rf $(SDIR_ECO_HANDOFF)
+	mkdir -p $(SDIR_ECO_HANDOFF)/logs
+	cp $(SDIR_ECO_BUILD)/final.odb $(SDIR_ECO_HANDOFF)/sdir.odb
+	cp $(SDIR_ECO_BUILD)/final.gds $(SDIR_ECO_HANDOFF)/sdir.gds
+	$(call SDIR_ECO_VIEW,) > $(SDIR_ECO_HANDOFF)/logs/views.log 2>&1
+	for corner in slow fast; do \
+		$(call SDIR_ECO_VIEW,SDIR_HANDOFF_CORNER=$$corner) > $(SDIR_ECO_HANDOFF)/logs/model_$$corner.log 2>&1 || exit 1; \
+		cp $(SDIR_ECO_BUILD)/final.spef $(SDIR_ECO_HANDOFF)/sdir_$$corner.spef; \
+	done
+	for mode in func shift; do \
+		$(call SDIR_ECO_VIEW,SDIR_HANDOFF_MODE=$$mode) > $(SDIR_ECO_HANDOFF)/logs/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	cd $(SDIR_ECO_HANDOFF) && for view in sdir.odb sdir.gds sdir.lef sdir.v sdir_physical.v sdir_logical.v \
+		sdir_slow.lib sdir_fast.lib sdir_slow.spef sdir_fast.spef sdir_func.sdc sdir_shift.sdc; do \
+		test -s $$view || { echo "hand-off view $$view of the ECO is missing"; exit 1; }; \
+	done
+	if grep -l "^\[ERROR" $(SDIR_ECO_HANDOFF)/logs/*.log; then exit 1; fi
+	ls -l $(SDIR_ECO_HANDOFF)

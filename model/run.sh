@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: model/run.sh [MODEL.m ...]
-# Checks the protocol models with Rumur, the two models of the repository by
+# Checks the protocol models with Rumur, the three models of the repository by
 # default. Exits non-zero when a model fails, is undecided or runs out of time.
 set -euo pipefail
 
@@ -19,7 +19,7 @@ done
 if [ $# -gt 0 ]; then
   models=("$@")
 else
-  models=("$root/model/sdir_messages.m" "$root/model/sdir_pipeline.m")
+  models=("$root/model/sdir_messages.m" "$root/model/sdir_pipeline.m" "$root/model/sdir_agent_enable.m")
 fi
 
 mkdir -p "$build"
@@ -53,7 +53,7 @@ for model in "${models[@]}"; do
     verdict="undecided (exit $code)"
   fi
 
-  printf '%-14s states %-9s rules %-10s seconds %-4s %s\n' \
+  printf '%-18s states %-9s rules %-10s seconds %-4s %s\n' \
     "$name" "${states:--}" "${rules:--}" "$seconds" "$verdict"
 
   if [ "$verdict" != "pass" ]; then
