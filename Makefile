@@ -30,21 +30,38 @@ model:
 	tests/cases/model_enable_at_snoop.sh
 
 # The flow in CI has its own build folder and places without timing-driven mode, so
-# that it finishes next to the mutant runs within the CI time.
+# that it finishes within the CI time. B0's floorplan needs only A0's netlist and
+# floorplan, so its pin check runs while A0 is placed.
+# flow.mk holds the broken-chain case back until scan-shift is done, to spare
+# threads. In CI the mutant run has ended by then, so the two run side by side. The
+# second make takes the placed database as it is, so that it does not rewrite the
+# stage hashes under the first.
+CI_A0 := SDIR_BUILD=$(CURDIR)/build/flow_ci SDIR_GPL_TIMING_DRIVEN=0
+CI_B0 := SDIR_REVISION=B0 SDIR_BUILD=$(CURDIR)/build/flow_ci_b0 SDIR_A0_BUILD=$(CURDIR)/build/flow_ci
 ci-flow:
-	$(MAKE) SDIR_BUILD=$(CURDIR)/build/flow_ci SDIR_GPL_TIMING_DRIVEN=0 place
-	$(MAKE) -j 3 SDIR_BUILD=$(CURDIR)/build/flow_ci SDIR_GPL_TIMING_DRIVEN=0 early check-floorplan check-floorplan-bad \
-		scan-shift reset-xsim scan-shift-bad reset-xsim-bad
-	$(MAKE) SDIR_REVISION=B0 SDIR_BUILD=$(CURDIR)/build/flow_ci_b0 SDIR_A0_BUILD=$(CURDIR)/build/flow_ci \
-		check-b0-pins check-b0-pins-bad
+	status=0
+	$(MAKE) $(CI_A0) $(CURDIR)/build/flow_ci/floorplan.odb
+	$(MAKE) $(CI_B0) check-b0-pins check-b0-pins-bad > build/ci_b0.log 2>&1 & b0=$$!
+	$(MAKE) $(CI_A0) place $(CURDIR)/build/dft/flow_ci/place.v || status=1
+	if [ $$status = 0 ]; then
+		$(MAKE) $(CI_A0) -o scan-shift -o $(CURDIR)/build/flow_ci/place.odb scan-shift-bad > build/ci_scan_shift_bad.log 2>&1 & broken=$$!
+		$(MAKE) -j 6 $(CI_A0) early check-floorplan check-floorplan-bad scan-shift reset-xsim reset-xsim-bad || status=1
+		wait $$broken || status=1
+		cat build/ci_scan_shift_bad.log
+	fi
+	wait $$b0 || status=1
+	cat build/ci_b0.log
+	exit $$status
 
 ci:
 	mkdir -p build
-	$(MAKE) verify > build/ci_verify.log 2>&1 &
-	verify=$$!
-	$(MAKE) ci-flow
-	if ! wait $$verify; then tail -40 build/ci_verify.log; exit 1; fi
-	tail -10 build/ci_verify.log
+	$(MAKE) verify > build/ci_verify.log 2>&1 & verify=$$!
+	$(MAKE) eco-bench > build/ci_eco_bench.log 2>&1 & eco=$$!
+	status=0
+	$(MAKE) ci-flow || status=1
+	if wait $$verify; then tail -10 build/ci_verify.log; else tail -40 build/ci_verify.log; status=1; fi
+	if wait $$eco; then tail -10 build/ci_eco_bench.log; else tail -40 build/ci_eco_bench.log; status=1; fi
+	exit $$status
 
 # layout picture: macros, cells coloured by unit and the pin edges. By default of
 # the placed database; IMAGE_ODB, IMAGE_PNG and IMAGE_TITLE pick another, e.g.

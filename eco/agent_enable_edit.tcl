@@ -252,9 +252,10 @@ foreach {key net data} [list hold $hold_n $hold_next sample(0) $sample_n(0) $sam
     set inst [add_cell SDFHx1_ASAP7_75t_L [dict get $registers $key] $regs_place [list D $data QN $net]]
     lappend new_flops $inst
 }
+# Each entry's wait logic stands at its valid register, which feeds the bank loop's
+# busy check, so that its output gains a short stub only.
 for {set bit 0} {$bit < 16} {incr bit} {
     set place [location "core.tracker.entry_valid\[$bit\]\$_SDFF_PN0_"]
-    set place [list [expr {([lindex $place 0] + [lindex $regs_place 0]) / 2}] [expr {([lindex $place 1] + [lindex $regs_place 1]) / 2}]]
     set next [add_gate AOI211x1_ASAP7_75t_L agent_enable_wait_next_$bit $place \
         [list A1 $sample_n(1) A2 $wait_n($bit) B $valid_n($bit) C $reset]]
     lappend new_flops [add_cell SDFHx1_ASAP7_75t_L [dict get $registers wait($bit)] $place [list D $next QN $wait_n($bit)]]
@@ -266,7 +267,8 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # r_targets move to the masked net, but for the next scan flop's SI.
 set keep_n [add_gate OR2x2_ASAP7_75t_L agent_enable_keep_n $regs_place [list A $write B $reset]]
 for {set bit 0} {$bit < 16} {incr bit} {
-    set set_n($bit) [add_gate OA21x2_ASAP7_75t_L agent_enable_set_n_$bit $regs_place \
+    set place [location "ring_node.access_data\[$bit\]\$_DFF_P_"]
+    set set_n($bit) [add_gate OA21x2_ASAP7_75t_L agent_enable_set_n_$bit $place \
         [list A1 $write_n_net A2 $data_n($bit) B $reset_n]]
 }
 lassign [dict get $registers enable(0)] synthesized_bank suffix
@@ -419,10 +421,13 @@ foreach inst $locked {
 check_placement -verbose
 
 # scan chains
-# Each new flop joins the shortest directory chain, after that chain's flop nearest
-# to it whose next shift input sits on its own output net, so the eight chains still
-# differ by at most one flop. A chain passes port buffers at its ends, and the scan
-# mux of a flop with an asynchronous reset stands in for its shift input.
+# The new flops are cut, in order of x, into one run for each directory chain, with
+# as many flops as bring the chains to lengths that differ by at most one. Each run
+# goes into the chain whose flop, one with its next shift input on its own output
+# net, lies nearest to the run, and follows it in order of x. A buffer at each end
+# of a run keeps the long shift wires off the functional nets of both chains. A
+# chain passes port buffers at its ends, and the scan mux of a flop with an
+# asynchronous reset stands in for its shift input.
 proc shift_inputs {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -497,44 +502,105 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set chains($chain) $members
 }
-foreach inst $new_flops {
-    set shortest 0
-    for {set chain 1} {$chain < 8} {incr chain} {
-        if {[llength $chains($chain)] < [llength $chains($shortest)]} {
-            set shortest $chain
-        }
+# each new flop takes scan_en from the nearest branch of its tree
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        lappend scan_flops [concat [location [$inst getName]] [list [[$inst findITerm SE] getNet]]]
     }
+}
+proc scan_enable_near {inst} {
     lassign [location [$inst getName]] x y
     set best ""
-    set index 0
-    foreach member $chains($shortest) {
-        if {[dict get $links [$member getName]] ne ""} {
-            lassign [location [$member getName]] mx my
-            set distance [expr {abs($mx - $x) + abs($my - $y)}]
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $index $distance]
-            }
+    foreach entry $::scan_flops {
+        lassign $entry fx fy net
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $net $distance]
         }
-        incr index
+    }
+    return [lindex $best 0]
+}
+set total [llength $new_flops]
+for {set chain 0} {$chain < 8} {incr chain} {
+    incr total [llength $chains($chain)]
+}
+set order {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend order [list $chain [llength $chains($chain)]]
+}
+set order [lsort -integer -decreasing -index 1 $order]
+set runs {}
+foreach entry $order {
+    lassign $entry chain length
+    set final [expr {$total / 8 + ([lsearch -exact $order $entry] < $total % 8 ? 1 : 0)}]
+    if {$final < $length} {
+        error "chain $chain is longer than the balanced length $final"
+    }
+    lappend runs [list $chain [expr {$final - $length}]]
+}
+set by_x {}
+foreach inst $new_flops {
+    lappend by_x [concat [location [$inst getName]] [list $inst]]
+}
+set by_x [lsort -integer -index 0 $by_x]
+set start 0
+set taken {}
+set placed_runs {}
+foreach run [lsort -integer -index 1 $runs] {
+    lassign $run - count
+    set members [lrange $by_x $start [expr {$start + $count - 1}]]
+    incr start $count
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+    }
+    lappend placed_runs [list $count [expr {$sum_x / max(1, $count)}] [expr {$sum_y / max(1, $count)}] \
+        [lmap member $members {lindex $member 2}]]
+}
+foreach placed $placed_runs {
+    lassign $placed count x y flops
+    if {$count == 0} continue
+    set best ""
+    foreach run $runs {
+        lassign $run chain quota
+        if {$quota != $count || [dict exists $taken $chain]} continue
+        set index 0
+        foreach member $chains($chain) {
+            if {[dict get $links [$member getName]] ne ""} {
+                lassign [location [$member getName]] mx my
+                set distance [expr {abs($mx - $x) + abs($my - $y)}]
+                if {$best eq "" || $distance < [lindex $best 2]} {
+                    set best [list $chain $index $distance]
+                }
+            }
+            incr index
+        }
     }
     if {$best eq ""} {
-        error "chain $shortest has no flop to insert after"
+        error "no chain takes a run of $count flops"
     }
-    set index [lindex $best 0]
-    set previous [lindex $chains($shortest) $index]
+    lassign $best chain index
+    dict set taken $chain 1
+    set previous [lindex $chains($chain) $index]
     set shift_in [dict get $links [$previous getName]]
-    $shift_in disconnect
-    $shift_in connect [[$inst findITerm QN] getNet]
-    [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
-    foreach member [lrange $chains($shortest) $index end] {
-        if {[$member findITerm SE] ne "NULL"} {
-            [$inst findITerm SE] connect [[$member findITerm SE] getNet]
-            break
-        }
+    set flops [lsort -command {apply {{a b} {
+        expr {[lindex [location [$a getName]] 0] - [lindex [location [$b getName]] 0]}
+    }}} $flops]
+    set net [add_gate BUFx2_ASAP7_75t_L agent_enable_scan_in_$chain [location [$previous getName]] \
+        [list A [[$previous findITerm QN] getNet]]]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $net
+        [$inst findITerm SE] connect [scan_enable_near $inst]
+        set net [[$inst findITerm QN] getNet]
     }
-    dict set links [$inst getName] $shift_in
-    dict set links [$previous getName] [$inst findITerm SI]
-    set chains($shortest) [linsert $chains($shortest) [expr {$index + 1}] $inst]
+    set net [add_gate BUFx2_ASAP7_75t_L agent_enable_scan_out_$chain [location [[lindex $flops end] getName]] \
+        [list A $net]]
+    $shift_in disconnect
+    $shift_in connect $net
+    set chains($chain) [concat [lrange $chains($chain) 0 $index] $flops [lrange $chains($chain) [expr {$index + 1}] end]]
 }
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -659,6 +725,10 @@ estimate_parasitics -global_routing
 report_eco "after the edit, on global routes"
 report_checks -path_delay max -through [get_pins agent_enable_mask_*/Y] -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/eco_mask_setup.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -scenes slow \
+    -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -scenes fast \
+    -fields {slew cap fanout} -digits 1 > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 report_design_area
 

@@ -7,7 +7,7 @@ SDIR_ECO_SOURCE := $(SDIR_ECO)/src
 SDIR_ECO_PATCHES := $(sort $(wildcard $(SDIR_ROOT)/eco/*.patch))
 SDIR_ECO_INPUTS := $(sort $(wildcard $(SDIR_ROOT)/rtl/*.sv $(SDIR_ROOT)/tb/*.sv $(SDIR_ROOT)/tb/models/*.sv))
 
-.PHONY: eco-source
+.PHONY: eco-source eco-bench
 eco-source: $(SDIR_ECO_SOURCE)/patched
 
 $(SDIR_ECO_SOURCE)/patched.hash: sdir-force
@@ -20,6 +20,10 @@ $(SDIR_ECO_SOURCE)/patched: $(SDIR_ECO_SOURCE)/patched.hash
 		patch -p1 --no-backup-if-mismatch -s -d $(SDIR_ECO_SOURCE) < $$patch || exit 1; \
 	done
 	touch $@
+
+# the ECO's testbench on the patched copy
+eco-bench: eco-source
+	cd $(SDIR_ROOT) && signoff run signoff/sdir_b0_eco.toml --only lock,design,bench --out build/signoff/eco_bench -j $(SIGNOFF_THREADS)
 
 # synthesis of the patched copy, with the frozen flow's settings
 SDIR_ECO_SYNTH := $(SDIR_ECO)/synth
