@@ -66,6 +66,12 @@ foreach {- name} [regexp -all -inline -line {^\s+DFF\S+\s+\\(\S*agent_(?:hold|sa
 if {[dict size $registers] != 35} {
     error "the patched synthesis has [dict size $registers] of the 35 new registers"
 }
+foreach {- name bank bit} [regexp -all -inline -line {^\s+DFF\S+\s+\\(core\.bank\[(\d)\]\.pipeline\.r_targets\[(\d+)\]\S*)\s+\($} $netlist] {
+    set targets_name($bank,$bit) $name
+}
+if {[array size targets_name] != 64} {
+    error "the patched synthesis has [array size targets_name] of the 64 r_targets registers"
+}
 
 # nets of the design
 # The database keeps a bracket inside a flat name escaped, as the netlist reader
@@ -123,6 +129,8 @@ set test_mode [port_net test_mode]
 set reset_pin [port_net dir_rst_n]
 set acknowledge {regs.access_acknowledge$_SDFF_PN0_}
 set ready {regs.directory_ready$_SDFF_PN0_}
+set acknowledge_n [pin_net $acknowledge QN]
+set init_busy_n [pin_net {core.init_busy$_SDFF_PP1_} QN]
 set regs_place [location $acknowledge]
 
 # The read data registers load through a clock gate on access_now, so a term ORed
@@ -180,7 +188,7 @@ proc add_cell {master name place pins} {
     return $inst
 }
 proc add_gate {master name place pins} {
-    set net [odb::dbNet_create $::block [escaped $name]]
+    set net [odb::dbNet_create $::block [escaped ${name}_out]]
     add_cell $master $name $place [concat $pins [list Y $net]]
     return $net
 }
@@ -227,21 +235,27 @@ set done_3 [add_gate AND3x1_ASAP7_75t_L agent_enable_done_3 $regs_place \
     [list A $wait_n(13) B $wait_n(14) C $wait_n(15)]]
 set done [add_gate AND4x1_ASAP7_75t_L agent_enable_done $regs_place \
     [list A $done_0 B $done_1 C $done_2 D $done_3]]
-set answer_ready [add_gate NOR3x1_ASAP7_75t_L agent_enable_answer_ready $regs_place \
-    [list A $test_mode B $request_n C $hold_n]]
-set answer [add_gate AND3x1_ASAP7_75t_L agent_enable_answer $regs_place \
-    [list A $answer_ready B $done C $reset_n]]
+set done_n [add_gate INVx1_ASAP7_75t_L agent_enable_done_n $regs_place [list A $done]]
 
-# acknowledge and directory ready take the answer, and the acknowledge waits after the write
+# acknowledge
+# The old next state stands for an access that is not held, and an acknowledge
+# that is high, or owed to a held write whose entries have freed, stays while the
+# request does. Directory ready follows the new acknowledge.
+set owed [add_gate OAI21x1_ASAP7_75t_L agent_enable_owed $regs_place \
+    [list A1 $hold_n A2 $done_n B $acknowledge_n]]
+set requested [add_gate NOR2x1_ASAP7_75t_L agent_enable_requested $regs_place [list A $test_mode B $request_n]]
+set answer [add_gate AND3x1_ASAP7_75t_L agent_enable_answer $regs_place \
+    [list A $requested B $owed C $reset_n]]
 set data [[inst_of $acknowledge] findITerm D]
 set old [$data getNet]
 $data disconnect
-$data connect [add_gate AO21x1_ASAP7_75t_L agent_enable_acknowledge [location $acknowledge] \
-    [list A1 $old A2 $write_n_net B $answer]]
+set acknowledge_next [add_gate AO31x2_ASAP7_75t_L agent_enable_acknowledge [location $acknowledge] \
+    [list A1 $old A2 $hold_n A3 $write_n_net B $answer]]
+$data connect $acknowledge_next
+set idle [add_gate AND2x2_ASAP7_75t_L agent_enable_idle [location $ready] [list A $reset_n B $init_busy_n]]
 set data [[inst_of $ready] findITerm D]
-set old [$data getNet]
 $data disconnect
-$data connect [add_gate OR2x2_ASAP7_75t_L agent_enable_ready [location $ready] [list A $old B $answer]]
+$data connect [add_gate OR2x2_ASAP7_75t_L agent_enable_ready [location $ready] [list A $acknowledge_next B $idle]]
 
 # hold, samples and the entries still to free
 set hold_stay [add_gate NOR3x1_ASAP7_75t_L agent_enable_hold_stay $regs_place [list A $hold_n B $request_n C $done]]
@@ -264,7 +278,10 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # enable copies
 # Each bank holds its own copy beside its r_targets register, and the AND with
 # r_targets is an OR of the two inverted outputs, since SDFH has only QN. Loads of
-# r_targets move to the masked net, but for the next scan flop's SI.
+# r_targets move to the masked net, but for the next scan flop's SI. The register
+# takes the name that the patched synthesis gives it, since its released name was
+# that of the bank's output, which now carries the masked value, and equivalence
+# pairs registers by name.
 set keep_n [add_gate OR2x2_ASAP7_75t_L agent_enable_keep_n $regs_place [list A $write B $reset]]
 for {set bit 0} {$bit < 16} {incr bit} {
     set place [location "ring_node.access_data\[$bit\]\$_DFF_P_"]
@@ -282,6 +299,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
             [list A1 $keep_n A2 $enable_n($bank,$bit) B $set_n($bit)]]
         lappend new_flops [add_cell SDFHx1_ASAP7_75t_L $name $place [list D $next QN $enable_n($bank,$bit)]]
 
+        set released [$target getName]
+        if {![$target rename [escaped $targets_name($bank,$bit)]]} {
+            error "$released cannot take the name $targets_name($bank,$bit)"
+        }
+        dict set before [$target getName] [dict get $before $released]
+        dict unset before $released
         set targets_n [[$target findITerm QN] getNet]
         set masked [odb::dbNet_create $block agent_enable_targets_${bank}_$bit]
         set moved 0
