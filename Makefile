@@ -66,12 +66,13 @@ ci:
 # layout picture: macros, cells coloured by unit and the pin edges. By default of
 # the placed database; IMAGE_ODB, IMAGE_PNG and IMAGE_TITLE pick another, e.g.
 # make images IMAGE_ODB=build/flow/final.odb IMAGE_PNG=runs/images/layout_a0.png
+# IMAGE_REFERENCE marks the cells that another database lacks, such as an ECO's.
 IMAGE_ODB ?= $(SDIR_BUILD)/place.odb
 IMAGE_PNG ?= runs/images/place.png
 IMAGE_TITLE ?=
 images: $(IMAGE_ODB)
 	mkdir -p build/images
-	LAYOUT_ODB=$< LAYOUT_BOXES=build/images/layout.boxes openroad -no_init -no_splash -threads 1 -exit scripts/layout_boxes.tcl > build/images/boxes.log
+	LAYOUT_ODB=$< LAYOUT_BOXES=build/images/layout.boxes $(if $(IMAGE_REFERENCE),LAYOUT_REFERENCE=$(IMAGE_REFERENCE)) openroad -no_init -no_splash -threads 1 -exit scripts/layout_boxes.tcl > build/images/boxes.log
 	python3 scripts/layout_image.py build/images/layout.boxes $(IMAGE_PNG) "$(IMAGE_TITLE)"
 
 # A0 and B0 from the sources to GDS, side by side: B0 takes its pins from A0's
@@ -80,7 +81,8 @@ images: $(IMAGE_ODB)
 # B0's routed database. Each level's whole sign-off run follows, two at a time (three
 # of about 10 GB each beside the flow are too many for a 48 GB machine), and the
 # project's own checks on each routed database and netlist, with the B0 pin check on
-# B0 and on the ECO. The own checks run even when sign-off fails.
+# B0 and on the ECO. The own checks run even when sign-off fails. The ECO's first
+# sign-off run records its figures in runs/signoff.csv, and later runs compare.
 SIGNOFF_B0 := SDIR_REVISION=B0 SDIR_BUILD=$(CURDIR)/build/flow_b0
 signoff:
 	status=0
@@ -106,7 +108,8 @@ signoff:
 	$(MAKE) eco-checks || status=1
 	wait $$a0 || status=1
 	tail -3 build/signoff_a0.log
-	signoff run signoff/sdir_b0_eco.toml --out build/signoff/sdir_b0_eco -j $(SIGNOFF_THREADS) > build/signoff_b0_eco.log 2>&1 & eco=$$!
+	record=$$(grep -q '^sdir_b0_eco,' runs/signoff.csv || echo --record)
+	signoff run signoff/sdir_b0_eco.toml --out build/signoff/sdir_b0_eco -j $(SIGNOFF_THREADS) $$record > build/signoff_b0_eco.log 2>&1 & eco=$$!
 	wait $$b0 || status=1
 	tail -3 build/signoff_b0.log
 	wait $$eco || status=1

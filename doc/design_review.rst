@@ -248,3 +248,140 @@ error. Its case is in the ``spill_fill`` run.
        mode, before the filled entry is used, as a spill write error does.
      - ``spill_fill`` run, case fill error with a unique holder
      - fixed
+
+Agent-enable ECO
+----------------
+
+The ECO plan for ``AGENT_ENABLE`` on B0 was reviewed in the same way, against
+the requirements, the plan, the block's specification and the RTL as
+released (findings 20 to 24). The RTL change was then reviewed against the
+specification and the change alone (findings 25 to 30), and the ECO's message
+model gave one more (finding 31). Each was fixed in the specification, the
+plan or the patch. The bench cases named here are runs of the patched
+testbench (``eco/agent_enable_tb.patch``), selected with ``+test=NAME`` in the
+ECO level's design description, and the model cases are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 6 30 19 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 20
+     - A directory reset brings the hang back. With ``AGENT_ENABLE`` at
+       0x3FFF, a directory reset alone returns it to 0xFFFF, and the first
+       ReadShared after the walk, in broadcast, snoops agents 14 and 15, which
+       never answer. The ring refuses writes during the walk.
+     - high
+     - Integration rule, as for ``NODE_ID``: software writes
+       ``AGENT_ENABLE`` after the walk and before the host activates the snoop
+       channel and the cluster presents a request.
+     - ``enable_reset_dir``: directory reset alone in mid-traffic with agents
+       14 and 15 absent, port models following the rule
+     - fixed
+   * - 21
+     - The enable in the wrong place. Masked at ``acc_snp_data``, the tracker
+       has stored the unmasked pending set and waits for the absent agent, and
+       a snoop whose holders are all disabled leaves with ``targets`` 0. Kept
+       in the entry, it sits at the end of the bank loop.
+     - high
+     - The enable is applied only at the output of each bank's
+       ``r_targets``, which feeds both the pending set and the snooped test,
+       where the slack table of B0's extracted database shows hundreds of
+       picoseconds.
+     - ``enable_empty``: host snoop and ReadUnique whose holders are all
+       disabled; ``model_enable_at_snoop.sh``; ``make eco-slack``
+     - fixed
+   * - 22
+     - Fan-in cones copied from a new synthesis re-implement the lookup, a
+       second path of several hundred cells a bank back to the SRAM read
+       buses, in a band at 73%.
+     - high
+     - The netlist is edited with the new logic only, from nets that the
+       released netlist has, and equivalence compares it with the patched
+       synthesis.
+     - sign-off ``equiv`` and ``goals`` of ``sdir_b0_eco``
+     - fixed (see the ECO run records for the equivalence result)
+   * - 23
+     - Two existing checks fail. The bench reads 0x11 as an unused address,
+       and sixteen flops on one chain break the rule that the directory chains
+       differ by at most one flop.
+     - medium
+     - The one difference at reset value is stated, the unused-address read
+       moves to 0x12, and the new flops are spread over the eight chains.
+     - ``ring`` on the patched copy; ``check-layout`` and ``scan-shift`` on
+       the ECO database
+     - fixed
+   * - 24
+     - Power-down is not safe. A SnpShared formed while agent 14's bit was set
+       waits behind ``acc_snp_ready`` low, software clears bit 14, gets the
+       response and powers the agent down, and the snoop then goes out and is
+       never answered.
+     - medium
+     - The write's ring response waits until every tracker entry valid when
+       the write took effect has freed.
+     - ``enable_write_wait``: the write behind a held snoop and behind a held
+       completion; ``model_without_enable_wait.sh``
+     - fixed
+   * - 25
+     - The claim that the ECO revision is cycle for cycle the released B0 is
+       wrong for a write of 0x11, whose response waits for the tracker, so a
+       STATUS read meanwhile gets busy.
+     - medium
+     - The exception is stated as any access to 0x11.
+     - ``enable_register``, ``enable_write_wait``
+     - fixed
+   * - 26
+     - The entry after a host snoop whose holders are partly or wholly
+       disabled is not defined: S{4,5,6,7} with agent 5 disabled after
+       SnpUnique, or U{5} after SnpShared.
+     - medium
+     - The specification states the entry once: written as if every listed
+       agent had been snooped, an agent that was not snooped stays in the set.
+     - ``enable_targets``, ``enable_empty``
+     - fixed
+   * - 27
+     - "Never waits for a disabled agent" is false when software powers an
+       agent down before the response: the held snoop and the write's
+       response then wait for ever.
+     - medium
+     - The rule and its breach are stated, with a directory reset as the only
+       recovery.
+     - specification only
+     - fixed
+   * - 28
+     - The window in which either value may be used is not stated, and the
+       register table said a 0 bit is never snooped.
+     - low
+     - The window runs from the request packet to the response, and every
+       snoop formed after the response uses the new value.
+     - ``enable_write_wait``
+     - fixed
+   * - 29
+     - Rules stated twice in the new section.
+     - low
+     - Each rule is kept in one place.
+     - specification only
+     - fixed
+   * - 30
+     - "Every pin" does not hold in scan shift, where the new flops lengthen
+       the chains.
+     - low
+     - The claim is limited to functional operation, and the new flops are
+       on the chains.
+     - ``scan-shift`` on the ECO database
+     - fixed
+   * - 31
+     - A disabled agent that presents a ReadShared is granted S, and the next
+       ReadUnique of another agent does not snoop it, so two agents hold the
+       line.
+     - high
+     - The software rule states that a disabled agent presents no request
+       until its bit is set again, and that it is powered up before the write
+       that sets it.
+     - ``sdir_agent_enable.m``
+     - fixed

@@ -795,3 +795,80 @@ pins against A0.
 Both models report no error, and the RTL passes all twelve testbench runs.
 Figures in this document that do not name the run that measured them are
 estimates.
+
+Agent-enable ECO of B0
+----------------------
+
+B0 gets ``AGENT_ENABLE`` (see the interface specification, Agent enable) as an
+ECO of its signed-off database. A0 and B0 as released are rebuilt unchanged
+from the frozen sources, and the ECO is a patch of the RTL and testbench
+(``eco/*.patch``, applied by ``make eco-source`` to a copy under
+``build/eco/src``) and a script on B0's routed database
+(``eco/agent_enable_edit.tcl``), followed by the frozen flow's ECO route and
+final stages. Its level is ``sdir_b0_eco`` (``signoff/sdir_b0_eco.toml``), with
+the same limits as A0 and B0.
+
+Insertion point
+~~~~~~~~~~~~~~~
+
+The enable is ANDed with each bank's ``r_targets`` register, which feeds both
+the tracker's pending set and the test of whether a snoop is sent. The AND
+costs one gate, about 20 ps at SS, and goes at the register's input or output,
+whichever has at least 30 ps of setup slack at SS on B0's extracted database
+of release 1.1. It never goes into the bank loop. ``make eco-slack`` reports
+the slack at both points for each bank and each group of four agents
+(``eco/agent_enable_slack.tcl``).
+
+The input of ``r_targets`` ends the lookup's way select and sharer merge, so
+it shares the bank loop's start at the SRAM read and has little slack. Its
+output feeds the tracker and the snooped test through a few gates and has
+hundreds of picoseconds, so the AND goes at the output. The RTL patch puts it
+at the same point, so that equivalence pairs every register with the edited
+netlist.
+
+The register has a copy in each bank, placed beside that bank's
+``r_targets``, because the four banks stand across the width of the die.
+Synthesis of the patched RTL merges the four equal copies into one, and the
+edit clones it under each bank's name. The copies are written from the ring
+node's data register through a shared write strobe, and bank 3's copy, the
+nearest to the register block, gives the read term.
+
+The edit
+~~~~~~~~
+
+The netlist is edited with the new logic only, built from the nets that the
+released netlist already has (the ring node's address, data and write
+registers, ``regs.access_now``, ``regs.access_refused``, the request
+synchronizer, the tracker's valid registers, the reset synchronizer and the
+pins), and the changed registers get their new next state from their old one.
+No fan-in cone is copied.
+
+======================================  =====================================
+Part                                    Cells
+======================================  =====================================
+Enable copies, 4 banks of 16 bits       64 flops, 64 hold gates, 64 ORs that
+                                        mask ``r_targets``
+Write strobe, decode and shared terms   23
+Write-response wait                     19 flops, 16 wait gates, 10 for the
+                                        end of the wait, hold and samples
+Acknowledge, directory ready            6
+Read term                               34
+Reset, rebuilt from the synchronizer    3
+Scan run buffers                        16
+======================================  =====================================
+
+SDFH has only QN, so each AND is an OR of two inverted outputs. Fillers are
+removed, and the new cells are legalized into free sites with every cell of
+the signed-off database locked. New flops are scan flops on the directory
+clock. Each takes its clock from the nearest leaf of the ungated tree that
+holds fewer than 15 registers within 26 um (half-perimeter), and is placed
+inside that leaf's register box, which keeps the leaf within the tree's
+bounds of 15 registers and 30 um after legalization. The new flops are cut
+in order of x into one run for each directory chain, so that the eight
+chains end with lengths that differ by at most one, and each run enters its
+chain beside the chain flop nearest to it, through a buffer at each end.
+
+Repair is by sizing first and then by buffering, on the new nets only: every
+net of the signed-off database is dont_touch, and so is every cell but the
+loads of new nets, which may be sized up only. Only the nets whose pins were
+added, removed or moved lose their wires and are routed again.

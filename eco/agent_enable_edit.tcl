@@ -654,8 +654,9 @@ proc hold_signed_off {flag} {
     }
 }
 hold_signed_off 1
-estimate_parasitics -global_routing
-report_eco "after the edit, on global routes for the new nets"
+# The resizer estimates the new nets from their incremental global routes itself. A
+# second estimate here leaves the parasitics inconsistent, and every repair then
+# stops with EST-0104.
 source $::env(SDIR_ROOT)/flow/wire_length.tcl
 if {[catch {repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::sdir_max_wire_length} message]} {
     puts "eco: design repair stopped: $message"

@@ -60,15 +60,15 @@
     "plusargs": [
       "+test=workload",
       "+test=review,latency,issue",
-      "+test=races",
-      "+test=pft_full",
+      "+test=races,enable_targets",
+      "+test=pft_full,enable_empty",
       "+test=spill_fill",
       "+test=ecc",
-      "+test=ring",
-      "+test=reset_dir",
-      "+test=reset_ring",
+      "+test=enable_register,ring",
+      "+test=reset_dir,enable_reset_dir",
+      "+test=reset_ring,enable_reset_ring",
       "+test=stalls",
-      "+test=link",
+      "+test=link,enable_write_wait",
       "+test=random +seed=7"
     ]
   },

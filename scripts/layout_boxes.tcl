@@ -1,5 +1,16 @@
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
+
+# cells that a reference database lacks are marked as new, for an ECO
+set reference {}
+if {[info exists ::env(LAYOUT_REFERENCE)]} {
+    set database [odb::dbDatabase_create]
+    odb::read_db $database $::env(LAYOUT_REFERENCE)
+    foreach inst [[[$database getChip] getBlock] getInsts] {
+        dict set reference [$inst getName] 1
+    }
+    odb::dbDatabase_destroy $database
+}
 set out [open $::env(LAYOUT_BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$block getDbUnitsPerMicron]"
@@ -13,6 +24,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[$master isEndCap] || [string match "TAPCELL*" [$master getName]]} {
         set kind tap
+    } elseif {[dict size $reference] && ![dict exists $reference [$inst getName]]} {
+        set kind new
     } else {
         set kind cell
     }

@@ -7,7 +7,9 @@ BOXES is the file that scripts/layout_boxes.tcl writes. The picture shows the
 SRAM macros, the standard cells coloured by the unit that their instance name
 places them in, the outline, and each signal pin as a tick in a band outside
 the outline on its edge, so that the pin edges show. A legend to the right
-names the colours; TITLE, if given, heads it.
+names the colours; TITLE, if given, heads it. Cells that the boxes file marks as
+new (an ECO's, against its reference database) are drawn on top, enlarged, in
+their own colour.
 """
 
 import re
@@ -32,6 +34,7 @@ OTHER = (200, 200, 200)
 MACRO = (60, 60, 90)
 TAP = (225, 225, 225)
 PIN = (0, 0, 0)
+NEW = (255, 0, 255)
 OUTLINE = (120, 120, 120)
 BACKGROUND = (255, 255, 255)
 TEXT = (0, 0, 0)
@@ -150,7 +153,7 @@ def main(boxes_path, png_path, title="", pixels_per_micron=4.0):
         return ((box[0] - x0) * scale + MARGIN, (y1 - box[3]) * scale + MARGIN,
                 (box[2] - x0) * scale + MARGIN, (y1 - box[1]) * scale + MARGIN)
 
-    order = {"tap": 0, "cell": 1, "macro": 2, "pin": 3}
+    order = {"tap": 0, "cell": 1, "macro": 2, "new": 3, "pin": 4}
     records = []
     for number, line in enumerate(lines[1:], start=2):
         if not line:
@@ -160,7 +163,7 @@ def main(boxes_path, png_path, title="", pixels_per_micron=4.0):
             raise ValueError(f"{boxes_path}:{number}: unparsed line {line!r}")
         records.append(record)
     records.sort(key=lambda record: order[record[0]])
-    counts = {"cell": 0, "macro": 0, "pin": 0, "tap": 0}
+    counts = {"cell": 0, "macro": 0, "pin": 0, "tap": 0, "new": 0}
     canvas.rect(*pixels((x0, y0, x1, y1)), OUTLINE, outline=True)
     for kind, a, b, c, d, name in records:
         box = (int(a), int(b), int(c), int(d))
@@ -170,6 +173,8 @@ def main(boxes_path, png_path, title="", pixels_per_micron=4.0):
             canvas.rect(left, top, right, bottom, MACRO)
         elif kind == "tap":
             canvas.rect(left, top, right, bottom, TAP)
+        elif kind == "new":
+            canvas.rect(left - 2, top - 2, right + 2, bottom + 2, NEW)
         elif kind == "pin":
             # a tick outward from the edge that the pin lies on
             centre_x, centre_y = (left + right) / 2, (top + bottom) / 2
@@ -200,12 +205,17 @@ def main(boxes_path, png_path, title="", pixels_per_micron=4.0):
     entries = [(rgb, label) for _, rgb, label in UNITS]
     entries += [(OTHER, "OTHER LOGIC, BUFFERS"), (MACRO, "SRAM MACRO"),
                 (PIN, "SIGNAL PIN (TICK)")]
+    if counts["new"]:
+        entries.append((NEW, "ADDED BY THE ECO"))
     for rgb, label in entries:
         canvas.rect(left, top, left + 7 * FONT_SCALE, top + 7 * FONT_SCALE - 1, rgb)
         canvas.text(left + 10 * FONT_SCALE, top, label)
         top += step
     top += 6
-    canvas.text(left, top, f"{counts['cell']} CELLS")
+    canvas.text(left, top, f"{counts['cell'] + counts['new']} CELLS")
+    if counts["new"]:
+        top += step
+        canvas.text(left, top, f"{counts['new']} ADDED BY THE ECO")
     canvas.text(left, top + step, f"{counts['macro']} MACROS, {counts['pin']} PINS")
     canvas.text(left, top + 2 * step, f"{(x1 - x0) / dbu:.1f} BY {(y1 - y0) / dbu:.1f} UM")
     canvas.png(png_path)

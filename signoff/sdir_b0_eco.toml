@@ -1,6 +1,9 @@
 include = "signoff/sdir.limits.toml"
 design = "eco/sdir_b0_eco.json"
 name = "sdir_b0_eco"
+# Equivalence compares the edited netlist with a synthesis of its own, whose
+# ECC trees differ in structure from the released one.
+patience = 3
 
 # the agent-enable ECO on B0's routed database
 
@@ -127,4 +130,14 @@ max = 153.37
 # against B0's routed database
 [frozen]
 start = "build/flow_b0/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["*agent_enable*", "*agent_hold*", "*agent_sample*", "*agent_wait*", "core.bank*.pipeline.tracker_alloc_targets*", "core.bank*.pipeline.r_targets*"]
+reason = "the ECO adds the enable copies, the write-response wait and their logic, whose flops are new sinks of the tree, and each bank's r_targets register takes the name that the patched synthesis gives it, in place of its released port name, so that equivalence pairs it"
+
+# the ECO's own targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
