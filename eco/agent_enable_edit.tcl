@@ -632,6 +632,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts "eco: directory chain lengths $lengths"
 
 # repair
+# The repairs estimate the new nets from placement, under the extracted values of
+# the rest. On global-route estimates every repair stopped with EST-0104 once the
+# edit had added nets, with or without the extracted values and after a fresh
+# incremental global route of the new nets alike.
+estimate_parasitics -placement
+foreach corner $::sdir_corners {
+    read_spef -corner $corner $::env(SDIR_ECO_SPEF)
+}
+read_sdc $::env(SDIR_ROOT)/constraints/sdir_func.sdc
+report_eco "after the edit, new nets estimated from placement"
+
 # Sizing first, then buffering, on the new nets alone: the nets of the signed-off
 # database are dont_touch, and so are its cells but for the loads of new nets, which a
 # buffer must be able to reach. Those may be sized up only.
@@ -654,9 +665,6 @@ proc hold_signed_off {flag} {
     }
 }
 hold_signed_off 1
-# The resizer estimates the new nets from their incremental global routes itself. A
-# second estimate here leaves the parasitics inconsistent, and every repair then
-# stops with EST-0104.
 source $::env(SDIR_ROOT)/flow/wire_length.tcl
 if {[catch {repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::sdir_max_wire_length} message]} {
     puts "eco: design repair stopped: $message"

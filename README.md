@@ -19,10 +19,10 @@ The RTL was frozen at commit a2b4578 and changed twice since: at commit
 a92ab56, for a review finding (a fill with a DRAM parity or AXI read error
 now poisons the directory, `doc/design_review.rst`, finding 19), and at
 commit 60c940f, where each bank tags ports from its own pending lines (the
-cross-bank arc of A0's worst paths, run 22). Release 1.0 (tag `v1.0`)
+cross-bank arc of A0's worst paths, run 22). Release 1.0, commit a2877ca,
 reports `make signoff` of commit a2877ca (run 18).
 
-Release 1.1 (tag `v1.1`) is commit a6bbc79's flow: `make signoff` of a
+Release 1.1 is commit f04d88e, with the flow of commit a6bbc79: `make signoff` of a
 clean checkout of it with an empty `build/` (run 31) built both revisions from the RTL to GDS and ended
 SIGNOFF PASS for both (Status), and `signoff run --release` of both revisions
 ended SIGNOFF PASS (run 30, on run 29's databases, which run 31 repeats byte
@@ -79,20 +79,24 @@ Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `make verify`, and beside it the flow through placement with plain global placement, the early sign-off run, the floorplan rule check, the scan shift and reset simulations of the placed netlist, B0's floorplan with the B0 pin check, and the bad-input case of each project check |
+| `make ci` | the test command: `make verify` and `make eco-bench`, and beside them the flow through placement with plain global placement, the early sign-off run, the floorplan rule check, the scan shift and reset simulations of the placed netlist, B0's floorplan with the B0 pin check, and the bad-input case of each project check |
 | `make verify` | sign-off checks of the RTL and testbench: lock, design, bench, coverage and mutants |
 | `make bench`, `make coverage`, `make mutants` | parts of `make verify` |
-| `make model` | the two Rumur models (outside CI, about six minutes) |
+| `make model` | the three Rumur models and their failing variants (outside CI, about nine minutes) |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow up to each stage, each redone when the content of its inputs changes |
-| `make signoff` | A0 and B0 from the sources to GDS side by side, `signoff run` of `signoff/sdir.toml` and `signoff/sdir_b0.toml` with every check, and on each routed revision `check-layout`, `scan-shift`, `reset-xsim`, `port-skew` and `clock-tree`, with `check-b0-pins` on the routed B0 |
-| `make handoff` | the hand-off views of both revisions under `build/handoff` (see `doc/integration.rst`) |
+| `make signoff` | A0 and B0 from the sources to GDS side by side, then the ECO on B0's routed database, `signoff run` of `signoff/sdir.toml`, `signoff/sdir_b0.toml` and `signoff/sdir_b0_eco.toml` with every check (two at a time), and on each routed database `check-layout`, `scan-shift`, `reset-xsim`, `port-skew` and `clock-tree`, with `check-b0-pins` on B0 and on the ECO |
+| `make handoff` | the hand-off views of both revisions and of the ECO under `build/handoff` (see `doc/integration.rst`) |
+| `make eco-source`, `make eco-synth` | the patched copy of the RTL and bench under `build/eco/src`, and its synthesis with the frozen flow's settings |
+| `make eco-bench` | sign-off's lock, design and bench checks of the ECO level on the patched copy |
+| `make eco-slack` | setup slack at SS at the input and output of each bank's `r_targets` on B0's routed database |
+| `make eco`, `make eco-checks` | the agent-enable ECO on B0's routed database to GDS in `build/flow_b0_eco`, and the project's own checks on it |
 | `make SDIR_REVISION=B0 ...` | any flow target for B0, in `build/flow_b0`, from A0's netlist, A0's floorplan pins and A0's scan chains |
 | `make check-b0-pins` | B0's pins against A0's: west, north and south pins keep name, coordinates and layer, east pins keep order and layer on the new edge (with `SDIR_REVISION=B0`) |
 | `make port-skew` | clock arrival of the port registers of the routed database against the register mean (a report) |
 | `make clock-tree` | the routed tree's insertion delay, skew, clock transition at TT and SS, derate cost on the worst setup paths and leaf sizes (a report) |
 | `make check-floorplan`, `make check-layout` | the project's floorplan, pin, scan, Vt and layer rules on the placed or the routed database |
 | `make scan-shift`, `make reset-xsim` | shift through all nine chains, and the four-state reset simulation, on a netlist written from the database (`SDIR_DFT_ODB` picks it) |
-| `make images` | the layout picture (macros, cells coloured by unit, pin edges) of the placed database, or of the one that `IMAGE_ODB` names |
+| `make images` | the layout picture (macros, cells coloured by unit, pin edges) of the placed database, or of the one that `IMAGE_ODB` names, with the cells that `IMAGE_REFERENCE` lacks marked |
 
 ## Layout of the repository
 
@@ -103,6 +107,7 @@ Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Rumur.
 | `model/` | Rumur models of the protocol and of one bank pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
+| `eco/` | the agent-enable ECO: the RTL and bench patches, the design description of the patched copy, the slack table and netlist edit scripts, and its make targets |
 | `scripts/` | the floorplan and layout rule check, the B0 pin check, the scan shift and reset simulations, the port registers' clock arrival, the clock tree report, the worst paths' anatomy, the correlation of global routes with extracted wires and the fit of layer capacitance to it, the layout pictures, and the routing of a window of the die to judge routing settings |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, units, models, design review, integration notes |
