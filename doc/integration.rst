@@ -112,6 +112,18 @@ caches and then repeats the bring-up from step 2. The DRAM region does not
 need to be zeroed again, because every byte in it still describes a superset
 of the agents that can hold its line.
 
+Absent agents (ECO revision of B0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the ECO revision of B0, a cluster built with fewer than 16 agents, or one
+with an agent powered down, clears that agent's bit of ``AGENT_ENABLE``. After
+every directory reset the register is back at 0xFFFF, so it is written after
+the walk and before the host activates the snoop channel and before the
+cluster presents a request, as ``NODE_ID`` is. An agent is powered down only
+after the ring response to the write that cleared its bit, once it has
+written back and evicted its lines, and powered up before the write that sets
+it. A0 and B0 as released have no such register.
+
 After an uncorrectable error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -225,7 +237,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions under ``build/handoff/A0``
-and ``build/handoff/B0`` from the routed databases, which ``make signoff``
+and ``build/handoff/B0``, and of the ECO revision of B0 under
+``build/handoff/B0_ECO``, from the routed databases, which ``make signoff``
 builds. None of them is committed. All twelve views of each revision were
 built from the routed databases of run 31, release 1.1, by ``make handoff``
 (about 10 minutes for both).
