@@ -131,12 +131,23 @@ max = 153.37
 [frozen]
 start = "build/flow_b0/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["*agent_enable*", "*agent_hold*", "*agent_sample*", "*agent_wait*", "core.bank*.pipeline.tracker_alloc_targets*", "core.bank*.pipeline.r_targets*"]
-reason = "the ECO adds the enable copies, the write-response wait and their logic, whose flops are new sinks of the tree, and each bank's r_targets register takes the name that the patched synthesis gives it, in place of its released port name, so that equivalence pairs it"
+except = ["*agent_enable*", "*agent_hold*", "*agent_sample*", "*agent_wait*", "core.bank*.pipeline.tracker_alloc_targets*", "core.bank*.pipeline.r_targets*", "FILLER_*"]
+reason = "the ECO adds the enable copies, the write-response wait and their logic, whose flops are new sinks of the tree, and each bank's r_targets register takes the name that the patched synthesis gives it, in place of its released port name, so that equivalence pairs it; fillers are removed and placed again around the new cells"
 
 # the ECO's own targets
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+# the edit's 303 cells and the 16 buffers at the ends of the scan runs, and at
+# most 200 buffers of the design, setup and hold repair on the new nets
+[[goal]]
+figure = "cells_added"
+min = 319
+max = 519
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 [[goal]]
