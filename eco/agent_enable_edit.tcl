@@ -676,7 +676,10 @@ if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_clon
 if {[catch {repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_size_down -verbose} message]} {
     puts "eco: setup repair stopped: $message"
 }
-if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
+# The hold margin covers the gap between the placement estimate and the routed
+# result: with 5 ps, two shift inputs of new flops read -1.4 and -1.0 ps at FF after
+# routing (run 32).
+if {[catch {repair_timing -hold -hold_margin 15 -verbose} message]} {
     puts "eco: hold repair stopped: $message"
 }
 report_eco "after the repairs"

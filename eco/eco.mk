@@ -46,7 +46,7 @@ $(SDIR_ECO_NETLIST): $(SDIR_ECO_SYNTH)/synth.hash
 # the ECO on B0's routed database, as make rebuilds it
 # The edit writes eco.odb in the ECO's own build folder, and the frozen flow's ECO
 # route and final stages take it from there unchanged.
-SDIR_ECO_BUILD := $(SDIR_ROOT)/build/flow_b0_eco
+SDIR_ECO_BUILD ?= $(SDIR_ROOT)/build/flow_b0_eco
 SDIR_B0_BUILD := $(SDIR_ROOT)/build/flow_b0
 SDIR_ECO_RUN = SDIR_BUILD=$(SDIR_ECO_BUILD) SDIR_REVISION=B0 /usr/bin/time -f "$(1) %e s" -o $(SDIR_ECO_BUILD)/logs/$(1).time \
 	$(SDIR_OPENROAD) $(2) > $(SDIR_ECO_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(SDIR_ECO_BUILD)/logs/$(1).log; exit 1)

@@ -6,6 +6,25 @@ empty ``build/`` rebuilt A0 and B0, and the ECO stages of this commit then ran
 on that B0 (``make eco-slack eco``). The frozen sources are byte for byte the
 lock's, so the B0 database is the one that every later ``make`` builds.
 
+A0 and B0 rebuilt
+-----------------
+
+The clean ``make signoff`` of commit f04d88e ended after 4 h 47 min (beside
+the ECO's trials and the helpers' benches on the same machine) with both
+revisions signed off and every figure equal to release 1.1's:
+
+.. code-block:: text
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS sdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS sdir_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A0's setup slack is +1.936 ps and hold +2.713 ps, B0's +4.541 ps and
++3.125 ps, and the project's own checks pass on both, with the B0 pin check
+(898 pins on A0's coordinates, 120 east pins in A0's order) and the port
+registers of B0 within 45.6 ps of the mean (8 of 2,262 beyond 30 ps).
+
 Insertion point
 ---------------
 
@@ -76,3 +95,39 @@ same build before B0's final database existed:
   placement estimates of the new nets since.
 - The unrepaired edit of that trial routed with the frozen flow's ECO route in
   one pass to 0 violations (the router's own count) in 2,045 s.
+
+Route and final
+---------------
+
+The frozen flow's ECO route took the 742 nets in one pass, without DRT-1231,
+and its router ended at 0 violations (4,683, 576, 494, 82, 0 over its
+iterations, 1,798 s). The first attempt at it was stopped by the kernel's
+out-of-memory killer at 19:43, with both sign-off runs of A0 and B0 and a trial
+equivalence run beside it. The final stage filled the die again and read, on
+its own extraction with both corners loaded:
+
+.. code-block:: text
+
+   worst slack max 2.0
+   worst slack min -1.4
+   tns max 0.0
+
+The two hold misses are shift inputs of new flops, whose scan run starts with
+a buffer behind a flop of another leaf (49 ps of skew at FF):
+
+.. code-block:: text
+
+   core.bank[0].pipeline.tracker_alloc_request[29]$_DFF_P_/QN
+     -> agent_enable_scan_in_3 -> hold17323
+     -> core.bank[0].pipeline.agent_enable[7]$_SDFFE_PN1P_/SI   -1.4 ps at FF
+   spill_fill.return_queue[87]$_DFFE_PP_
+     -> core.bank[3].pipeline.agent_enable[14]$_SDFFE_PN1P_/SI  -1.0 ps at FF
+
+The hold repair of the edit had met them with its 5 ps margin on placement
+estimates. Run 33 repeats the ECO with a 15 ps hold margin.
+
+.. image:: images/layout_b0_eco_run32.png
+
+The routed ECO database of run 32, with the cells that B0's routed database
+lacks marked (``make images IMAGE_REFERENCE=build/flow_b0/final.odb``): the
+430 new cells and the 64 ``r_targets`` registers under their new names.

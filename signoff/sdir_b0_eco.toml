@@ -131,8 +131,8 @@ max = 153.37
 [frozen]
 start = "build/flow_b0/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["*agent_enable*", "*agent_hold*", "*agent_sample*", "*agent_wait*", "core.bank*.pipeline.tracker_alloc_targets*", "core.bank*.pipeline.r_targets*", "FILLER_*"]
-reason = "the ECO adds the enable copies, the write-response wait and their logic, whose flops are new sinks of the tree, and each bank's r_targets register takes the name that the patched synthesis gives it, in place of its released port name, so that equivalence pairs it; fillers are removed and placed again around the new cells"
+except = ["*agent_enable*", "*agent_hold*", "*agent_sample*", "*agent_wait*", "core.bank*.pipeline.tracker_alloc_targets*", "core.bank*.pipeline.r_targets*"]
+reason = "the ECO adds the enable copies, the write-response wait and their logic, whose flops are new sinks of the tree, and each bank's r_targets register takes the name that the patched synthesis gives it, in place of its released port name, so that equivalence pairs it"
 
 # the ECO's own targets
 [[goal]]
