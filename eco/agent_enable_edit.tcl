@@ -100,6 +100,16 @@ proc port_net {name} {
     }
     return $net
 }
+# a port's signal behind its input buffer, since sign-off wants a buffer between
+# every switching port and its logic
+proc buffered_port_net {name} {
+    foreach iterm [[port_net $name] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    error "port $name has no input buffer"
+}
 proc named_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
@@ -125,8 +135,8 @@ set request_n [pin_net {regs.request_synchronizer.data_out$_DFF_P_} QN]
 set second_stage_n [pin_net {dir_reset_sync.second_stage$_DFF_PN0_} QN]
 set refused [named_net regs.access_refused]
 set access_now [named_net regs.access_now]
-set test_mode [port_net test_mode]
-set reset_pin [port_net dir_rst_n]
+set test_mode [buffered_port_net test_mode]
+set reset_pin [buffered_port_net dir_rst_n]
 set acknowledge {regs.access_acknowledge$_SDFF_PN0_}
 set ready {regs.directory_ready$_SDFF_PN0_}
 set acknowledge_n [pin_net $acknowledge QN]
@@ -666,7 +676,9 @@ proc hold_signed_off {flag} {
 }
 hold_signed_off 1
 source $::env(SDIR_ROOT)/flow/wire_length.tcl
-if {[catch {repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::sdir_max_wire_length} message]} {
+# The slew margin covers placement estimates of the new long nets: with 10%, 16
+# inputs of the wait's AND tree read up to 0.378 ns at sign-off (run 32).
+if {[catch {repair_design -slew_margin 30 -cap_margin 10 -max_wire_length $::sdir_max_wire_length} message]} {
     puts "eco: design repair stopped: $message"
 }
 if {[catch {repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal \

@@ -2,7 +2,7 @@ Run 32: the agent-enable ECO on B0's routed database
 ====================================================
 
 ``make signoff`` of commit f04d88e (release 1.1) in a clean checkout with an
-empty ``build/`` rebuilt A0 and B0, and the ECO stages of this commit then ran
+empty ``build/`` rebuilt A0 and B0, and the ECO stages of commit cd59e8d then ran
 on that B0 (``make eco-slack eco``). The frozen sources are byte for byte the
 lock's, so the B0 database is the one that every later ``make`` builds.
 

@@ -70,6 +70,34 @@ test.
 | Size | about 50,000 cells, 20 SRAMs | 67,626 cells after synthesis, 75,778 routed; 20 SRAMs | 75,719 routed |
 | Power | none given | 138.9 mW on the workload at 900 MHz (SRAMs as their Liberty and stated figures give) | 138.8 mW |
 
+## Agent-enable ECO (B0)
+
+B0 gets an `AGENT_ENABLE` register (address 0x11, reset 0xFFFF) that names the
+agents that may be snooped, so that a cluster with absent or powered-down
+agents never waits for one (`doc/interface.rst`, Agent enable). It is made as
+an ECO of B0's signed-off database: the frozen sources stay as release 1.1 has
+them, the RTL and bench change is a patch in `eco/`, and
+`eco/agent_enable_edit.tcl` edits B0's routed database with the new logic only
+(`doc/plan.rst`, Agent-enable ECO of B0). A0 ships as released in 1.1.
+
+![routed B0 ECO of run 32: cells added by the ECO in magenta](runs/images/layout_b0_eco_run32.png)
+
+Status: not signed off. The ECO's sign-off level is `sdir_b0_eco`
+(`signoff/sdir_b0_eco.toml`), and its misses stand in `signoff/pending`:
+equivalence with the synthesis of the patched RTL leaves the ECC trees of the
+four banks undecided (the rest proves), and run 32's routed ECO missed hold by
+1.4 ps on two shift inputs of new flops, which run 33 repeats with a wider hold
+margin. The figures below are run 32's, from commit cd59e8d's ECO scripts on
+the B0 database that `make signoff` of f04d88e rebuilt, which signed off A0 and
+B0 again with every recorded figure equal to release 1.1's.
+
+| Figure | B0, release 1.1 (run 32's rebuild) | ECO (run 32) |
+|---|---|---|
+| Insertion point, setup slack at SS | `r_targets` input 21.5 ps, output 299.3 ps (worst bank) | the AND at the output |
+| Cells added, removed, moved | | 430, 0, 0 (303 of the edit, 16 scan-run buffers, 111 repair buffers) |
+| Nets routed again | | 742, router at 0 violations in one pass |
+| Directory scan chains | 1,445 or 1,446 flops | 1,455 or 1,456 flops |
+
 ## Building
 
 The project needs the installed tools `signoff` (the sign-off command, which
