@@ -135,7 +135,8 @@ set request_n [pin_net {regs.request_synchronizer.data_out$_DFF_P_} QN]
 set second_stage_n [pin_net {dir_reset_sync.second_stage$_DFF_PN0_} QN]
 set refused [named_net regs.access_refused]
 set access_now [named_net regs.access_now]
-set test_mode [buffered_port_net test_mode]
+# test_mode is held by case analysis in every mode but scan, and has no input buffer
+set test_mode [port_net test_mode]
 set reset_pin [buffered_port_net dir_rst_n]
 set acknowledge {regs.access_acknowledge$_SDFF_PN0_}
 set ready {regs.directory_ready$_SDFF_PN0_}
