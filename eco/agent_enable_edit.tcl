@@ -334,17 +334,11 @@ for {set bank 0} {$bank < 4} {incr bank} {
     }
 }
 
-# read term, from the copy nearest the read data registers
+# read term, from bank 3's copy as in the RTL, the copy nearest the register block
+# The copies are equal only in the states that the design reaches, so the netlist
+# must read the copy that the RTL reads for the register-by-register comparison.
 set read_place [location $read_data(0)]
-set nearest ""
-for {set bank 0} {$bank < 4} {incr bank} {
-    lassign [location [$targets($bank,0) getName]] x y
-    set distance [expr {abs($x - [lindex $read_place 0]) + abs($y - [lindex $read_place 1])}]
-    if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set read_bank $bank
-    }
-}
+set read_bank 3
 set refused_n [add_gate INVx1_ASAP7_75t_L agent_enable_refused_n $read_place [list A $refused]]
 set select_n [add_gate NAND3x1_ASAP7_75t_L agent_enable_read_select_n $read_place \
     [list A $match_low B $match_high C $refused_n]]

@@ -121,10 +121,10 @@ diff -ruN a/rtl/sdir_core.sv b/rtl/sdir_core.sv
      .push_tag       (push_tag)
    );
  
-+  // each bank keeps its own copy of the agent enable, and bank 0's is read back
++  // each bank keeps its own copy of the agent enable, and bank 3's, nearest the registers, is read back
 +  logic [AGENTS-1:0] bank_agent_enable [BANKS];
 +
-+  assign agent_enable = bank_agent_enable[0];
++  assign agent_enable = bank_agent_enable[BANKS-1];
 +  assign tracker_busy = tracker_valid;
 +
    for (genvar b = 0; b < BANKS; b++) begin : bank
