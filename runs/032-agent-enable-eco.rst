@@ -124,7 +124,85 @@ a buffer behind a flop of another leaf (49 ps of skew at FF):
      -> core.bank[3].pipeline.agent_enable[14]$_SDFFE_PN1P_/SI  -1.0 ps at FF
 
 The hold repair of the edit had met them with its 5 ps margin on placement
-estimates. Run 33 repeats the ECO with a 15 ps hold margin.
+estimates.
+
+Sign-off
+--------
+
+``signoff run signoff/sdir_b0_eco.toml --record`` on run 32's ECO database
+(commit 2f1c1a9's configuration) took 64 minutes on 8 threads:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+   FAIL  electrical   10 of 13 items passed
+           fail slew/func/SS: 16 pins over; worst agent_enable_done_1/A 0.3783 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: dir_rst_n
+   FAIL  slack        37 of 39 items passed
+           fail hold/shift/FF: -0.00135 ns (at least 0), ... agent_enable[7]$_SDFFE_PN1P_/SI; 2 of 25105 endpoints miss
+   FAIL  rtl          3 of 6 items passed
+           fail outputs: 1 of 514 outputs differ from the RTL: host_txrspflit[0]
+           fail registers: 20 of 11840 registers' next states differ from the RTL: regs.access_read_data[0], ...
+   FAIL  goals        14 of 15 items passed
+           fail cells_removed: 64 (at most 0)
+   OPEN  equiv        4 of 6 items passed, 3838 s
+           error registers: 297 of 11778 registers' next states are undecided: core.bank[0].pipeline.ecc_way[0], ...
+   SIGNOFF FAIL sdir_b0_eco (not signed off): 23 passed; failed: rtl, frozen, slack, electrical, goals; open: equiv
+
+Passed, among the rest: bench (16 of 16 on the patched copy), coverage,
+mutants, gate simulation of the patched bench on both netlists (24 of 24),
+crossings, structure, placement, routing, the kit's DRC deck, LVS, power, IR
+drop, clocks (port registers within 46.1 ps of the mean against 55.6), the
+SDC and the exceptions. The causes and fixes:
+
+- The fillers are not counted by the frozen check, so ``FILLER_*`` is no
+  longer excepted.
+- The wait's AND tree stands at the register block and the wait flops at the
+  tracker's valid registers, and the design repair met their long nets only
+  on placement estimates: its slew margin is 30% since.
+- ``dir_rst_n`` went from its pin straight into the rebuilt reset: the edit
+  takes the net behind the pin's input buffer since.
+- The two hold misses: a 15 ps hold margin.
+- The renamed ``r_targets`` registers count as removed and added: the goals
+  allow 64 removed and count them among the added.
+- The RTL read bank 0's copy of the enable and the netlist bank 3's. The copies
+  are equal only in reachable states, and the register-by-register comparison
+  of the 16 read data registers starts from any state, so they differ. The RTL
+  reads bank 3's copy since (the bench passes 16 of 16 on it). The four other
+  differing registers and ``host_txrspflit[0]`` were not traced, and this
+  check has not been run again.
+- Equivalence stays undecided on the ECC trees of the four banks (see
+  ``signoff/pending``).
+
+The run wrote the level's figures into ``runs/signoff.csv``. They are not
+committed, since the run failed.
+
+================================  ==================  ==================
+Figure                            B0, release 1.1     ECO, run 32
+================================  ==================  ==================
+setup slack, func at SS           +4.5 ps             +2.0 ps
+hold slack, worst (FF)            +3.1 ps             -1.4 ps
+data slew, worst at SS            0.282 ns            0.378 ns
+clock slew at TT, worst           28.5 ps             33.1 ps
+port registers from the mean      45.6 ps             46.1 ps
+cells added, removed, moved                           494, 64, 0
+nets rerouted                                         1,078
+routed wire                       810,558 um          821,721 um
+power, workload at TT             138.76 mW           138.90 mW
+IR drop, worst rail               1.41%               1.41%
+placed cells                      75,719              76,149
+================================  ==================  ==================
+
+B0's column is the sign-off run of the same ``make signoff``.
+
+The slack script on the routed ECO database and the final stage's extraction
+(``runs/eco/targets_slack_eco_run32.rpt``) reads the output of ``r_targets``,
+now through the mask, at 271.7 ps worst (bank 1, 299.3 ps before the edit),
+and the paths out of the enable copies at 197.8 ps worst (bank 3). The worst
+path through the mask runs from ``core.bank[0].pipeline.r_targets[2]`` into a
+result queue entry at +428.8 ps in bank 0. The worst paths of the level are
+B0's own, and the new logic's setup misses none.
 
 .. image:: images/layout_b0_eco_run32.png
 

@@ -53,6 +53,9 @@ Run  Change                            Stage          WNS (ps)  TNS (ps)    Hold
 26   make signoff, A0                  sign-off       -5.6      -20         +4.7   0         0       75,734  n/a
 26   make signoff, B0                  sign-off       -49.3     -4,851      +4.4   0         0       75,639  n/a
 27   fresh global route, B0 of 26      global route   -30.0     -72         n/a    n/a       n/a     n/a     n/a
+32   make signoff of f04d88e, A0       sign-off       +1.9      0           +2.7   0         0       75,778  11,188
+32   make signoff of f04d88e, B0       sign-off       +4.5      0           +3.1   0         0       75,719  11,214
+32   agent-enable ECO on B0            sign-off       +2.0      0           -1.4   n/a       0       76,149  n/a
 ===  ================================  =============  ========  ==========  =====  ========  ======  ======  ==========
 
 Records:
@@ -118,3 +121,8 @@ Records:
 - ``031-clean-release-run.rst``: ``make signoff`` of a clean checkout, both
   revisions from the RTL to GDS with their sign-off runs and the hand-off
   views; the release 1.1 figures
+- ``032-agent-enable-eco.rst``: ``make signoff`` of release 1.1's commit with
+  an empty ``build/``, the ``r_targets`` slack table, and the agent-enable ECO
+  on the rebuilt B0 with its sign-off run
+- ``033-agent-enable-eco-again.rst``: the ECO again with the fixes of run 32's
+  sign-off (hold margin, slew margin, the buffered reset pin)

@@ -139,16 +139,18 @@ reason = "the ECO adds the enable copies, the write-response wait and their logi
 figure = "cells_moved"
 max = 0
 
-# the edit's 303 cells and the 16 buffers at the ends of the scan runs, and at
-# most 200 buffers of the design, setup and hold repair on the new nets
+# The edit's 303 cells, the 16 buffers at the ends of the scan runs and the 64
+# r_targets registers under their new names, and at most 200 buffers of the
+# design, setup and hold repair on the new nets. The renamed registers count as
+# removed too.
 [[goal]]
 figure = "cells_added"
-min = 319
-max = 519
+min = 383
+max = 583
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 64
 
 [[goal]]
 figure = "nets_rerouted"
