@@ -1,0 +1,29 @@
+Run 33: the agent-enable ECO with run 32's fixes
+================================================
+
+The ECO scripts of commit 53aa98b ran again on the B0 database of run 32's
+``make signoff``: the design repair of the new nets with a 30% slew margin,
+the hold repair with 15 ps, and the rebuilt reset on the net behind
+``dir_rst_n``'s input buffer. The edit added 463 cells (303 of the edit, 16
+scan-run buffers and 144 repair buffers), moved, sized and removed none of
+B0's, and 775 nets lost their wires. The frozen flow's ECO route took them in
+one pass to 0 violations by the router's own count (1,995 s), and the final
+stage read +0.9 ps setup and +2.6 ps hold on its own extraction.
+
+Sign-off, in part
+-----------------
+
+There was no time left in the session for a whole sign-off run (run 32's took
+64 minutes, most of it equivalence and the RTL comparison), so the checks that
+run 32 failed on the layout, and the layout groups beside them, ran on run 33's
+database with ``--only``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed

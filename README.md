@@ -80,22 +80,34 @@ them, the RTL and bench change is a patch in `eco/`, and
 `eco/agent_enable_edit.tcl` edits B0's routed database with the new logic only
 (`doc/plan.rst`, Agent-enable ECO of B0). A0 ships as released in 1.1.
 
-![routed B0 ECO of run 32: cells added by the ECO in magenta](runs/images/layout_b0_eco_run32.png)
+![routed B0 ECO of run 33: cells added by the ECO in magenta](runs/images/layout_b0_eco_run33.png)
 
-Status: not signed off. The ECO's sign-off level is `sdir_b0_eco`
-(`signoff/sdir_b0_eco.toml`), and its misses stand in `signoff/pending`:
-equivalence with the synthesis of the patched RTL leaves the ECC trees of the
-four banks undecided (the rest proves), and run 32's routed ECO missed hold by
-1.4 ps on two shift inputs of new flops, which run 33 repeats with a wider hold
-margin. The figures below are run 32's, from commit cd59e8d's ECO scripts on
-the B0 database that `make signoff` of f04d88e rebuilt, which signed off A0 and
-B0 again with every recorded figure equal to release 1.1's.
+Status: not signed off, and release 1.2 is not made. `make signoff` of
+release 1.1's commit f04d88e with an empty `build/` signed off A0 and B0 again
+with every recorded figure equal to release 1.1's (run 32). The ECO's first
+pass on that B0 (run 32, ECO scripts of commit cd59e8d) routed clean but failed
+sign-off on hold (-1.35 ps on two shift inputs), slew, an unbuffered
+`dir_rst_n`, the read-back copy and its frozen and goal settings; its second
+pass (run 33, commit 53aa98b) passes frozen, placement, routing, electrical,
+slack in both modes at every corner, power and IR drop, run with `--only`. A
+whole sign-off run of run 33 has not been made. Equivalence with the synthesis
+of the patched RTL leaves the ECC trees of the four banks undecided (the rest
+proves), and the RTL comparison was last run before the read-back fix; both
+stand in `signoff/pending`, as do CI's 23 minutes against the 20-minute aim.
 
-| Figure | B0, release 1.1 (run 32's rebuild) | ECO (run 32) |
+| Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) |
 |---|---|---|
-| Insertion point, setup slack at SS | `r_targets` input 21.5 ps, output 299.3 ps (worst bank) | the AND at the output |
-| Cells added, removed, moved | | 430, 0, 0 (303 of the edit, 16 scan-run buffers, 111 repair buffers) |
-| Nets routed again | | 742, router at 0 violations in one pass |
+| Setup slack, `func` at SS | +4.5 ps | +2.0 ps |
+| Hold slack, worst (FF) | +3.1 ps | -1.35 ps (run 33: met, sign-off `slack`) |
+| Data slew, worst at SS | 0.282 ns | 0.378 ns (run 33: met, sign-off `electrical`) |
+| Clock slew at TT, worst | 28.5 ps | 33.1 ps |
+| Port registers from the mean at SS | 45.6 ps | 46.1 ps |
+| Cells added, removed, moved | | 494, 64, 0 (the 64 are the renamed `r_targets` registers; run 33: 463 new cells) |
+| Nets rerouted | | 1,078 (sign-off's count; 742 lost their wires in the edit) |
+| Routed wire | 810,558 um | 821,721 um |
+| Power, workload at TT | 138.76 mW | 138.90 mW |
+| Static IR drop, worst rail | 1.41% | 1.41% |
+| Insertion point, setup slack at SS | `r_targets` input 21.5 ps, output 299.3 ps | output 271.7 ps after the AND; enable copies 197.8 ps |
 | Directory scan chains | 1,445 or 1,446 flops | 1,455 or 1,456 flops |
 
 ## Building
