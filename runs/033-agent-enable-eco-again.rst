@@ -27,3 +27,25 @@ database with ``--only``:
    PASS  power        4 of 4 items passed
    PASS  routing      6 of 6 items passed
    PASS  ir           2 of 2 items passed
+
+Clocks and goals had not ended when the session's time ran out, and
+equivalence, the RTL comparison (last run in run 32, before the RTL read the
+copy of bank 3), gate simulation, the decks and the record were not run on
+this database.
+
+The project's own checks on it pass: ``check-layout`` (chains of 1,455 and
+1,456 flops, 11,776 flops in chains and none outside, SLVT 13.8%, signals on
+M2 to M7), ``scan-shift`` (9 chains), ``reset-xsim`` and the B0 pin check
+(1,018 pins, 898 on A0's coordinates, 120 east pins in A0's order).
+
+A slip in this run: ``make eco-checks``, started after the ECO scripts and
+the RTL patch had changed, began the ECO again from the edit in the same
+folder, as its inputs asked. It was stopped before the route, and it had
+removed run 33's ``eco.odb`` and rewritten its edit log. The routed and final
+databases that the checks above read are run 33's, and the own checks then ran
+with ``make eco-checks -o build/flow_b0_eco/final.odb``.
+
+.. image:: images/layout_b0_eco_run33.png
+
+The routed ECO database of run 33, with the cells that B0's routed database
+lacks marked.

@@ -56,6 +56,7 @@ Run  Change                            Stage          WNS (ps)  TNS (ps)    Hold
 32   make signoff of f04d88e, A0       sign-off       +1.9      0           +2.7   0         0       75,778  11,188
 32   make signoff of f04d88e, B0       sign-off       +4.5      0           +3.1   0         0       75,719  11,214
 32   agent-enable ECO on B0            sign-off       +2.0      0           -1.4   n/a       0       76,149  n/a
+33   ECO with run 32's fixes           final stage    +0.9      0           +2.6   n/a       0       76,182  n/a
 ===  ================================  =============  ========  ==========  =====  ========  ======  ======  ==========
 
 Records:

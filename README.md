@@ -292,7 +292,18 @@ Known weaknesses:
   `build/` is not, and no `[[rebuilt]]` view is listed for sign-off to compare.
 - `make signoff` runs both sign-off runs at once (about 10 GB each); beside
   two more, on a 48 GB machine, the kernel killed one (run 29).
+- The agent-enable ECO is not signed off (see Agent-enable ECO above). One
+  `make signoff` of one commit that builds A0, B0 and the ECO has not been
+  run: A0 and B0 come from `make signoff` of f04d88e (run 32), and the ECO's
+  stages ran on that B0 from later commits (runs 32 and 33). The ECO's
+  equivalence check cannot decide the ECC trees, because the edited netlist
+  keeps the released synthesis's structure and the patched RTL is synthesized
+  afresh.
 - CI takes longer than the aim of 20 minutes: a clean clone with an empty
   HOME passed `.ci/run` in 27 minutes at commit a143210 (1,618 s) and in
   57 minutes at commit 240637c, at the lowest priority beside the global and
-  detailed routes of run 26.
+  detailed routes of run 26. With the ECO's bench added and the checks after
+  placement run side by side, a clean clone passed in 32 minutes at commit
+  e88510e beside an ECO route and a sign-off run; from the steps' CPU times an
+  idle machine needs about 23 minutes, since the locked A0 flow from synthesis
+  to placement alone takes about 20.5 (`signoff/pending`).
