@@ -27,9 +27,30 @@ database with ``--only``:
    PASS  power        4 of 4 items passed
    PASS  routing      6 of 6 items passed
    PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   ERROR goals        13 of 15 items passed
+           error bench_max_snoop_hit_cycles: this run measured no figure bench_max_snoop_hit_cycles
 
-Clocks and goals had not ended when the session's time ran out, and
-equivalence, the RTL comparison (last run in run 32, before the RTL read the
+The two goals in error are the bench's, which a run without the bench cannot
+measure. The ECO's own goals pass: 527 cells added (463 new and the 64
+renamed registers), 64 removed (the renamed registers), 0 moved, and 1,116
+nets rerouted by sign-off's count.
+
+================================  ==================  ==================
+Figure                            B0, release 1.1     ECO, run 33
+================================  ==================  ==================
+setup slack, func at SS           +4.5 ps             +0.9 ps
+hold slack, worst (FF)            +3.1 ps             +2.6 ps
+data slew, worst at SS            0.282 ns            0.293 ns
+clock slew at TT, worst           28.5 ps             28.7 ps
+port registers from the mean      45.6 ps             46.2 ps
+routed wire                       810,558 um          821,793 um
+power, workload at TT             138.76 mW           138.90 mW
+IR drop, worst rail               1.41%               1.41%
+placed cells                      75,719              76,182
+================================  ==================  ==================
+
+Equivalence, the RTL comparison (last run in run 32, before the RTL read the
 copy of bank 3), gate simulation, the decks and the record were not run on
 this database.
 

@@ -89,26 +89,27 @@ pass on that B0 (run 32, ECO scripts of commit cd59e8d) routed clean but failed
 sign-off on hold (-1.35 ps on two shift inputs), slew, an unbuffered
 `dir_rst_n`, the read-back copy and its frozen and goal settings; its second
 pass (run 33, commit 53aa98b) passes frozen, placement, routing, electrical,
-slack in both modes at every corner, power and IR drop, run with `--only`. A
+slack in both modes at every corner, clocks, power, IR drop and its own goals
+(no cell moved), run with `--only`. A
 whole sign-off run of run 33 has not been made. Equivalence with the synthesis
 of the patched RTL leaves the ECC trees of the four banks undecided (the rest
 proves), and the RTL comparison was last run before the read-back fix; both
 stand in `signoff/pending`, as do CI's 23 minutes against the 20-minute aim.
 
-| Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) |
-|---|---|---|
-| Setup slack, `func` at SS | +4.5 ps | +2.0 ps |
-| Hold slack, worst (FF) | +3.1 ps | -1.35 ps (run 33: met, sign-off `slack`) |
-| Data slew, worst at SS | 0.282 ns | 0.378 ns (run 33: met, sign-off `electrical`) |
-| Clock slew at TT, worst | 28.5 ps | 33.1 ps |
-| Port registers from the mean at SS | 45.6 ps | 46.1 ps |
-| Cells added, removed, moved | | 494, 64, 0 (the 64 are the renamed `r_targets` registers; run 33: 463 new cells) |
-| Nets rerouted | | 1,078 (sign-off's count; 742 lost their wires in the edit) |
-| Routed wire | 810,558 um | 821,721 um |
-| Power, workload at TT | 138.76 mW | 138.90 mW |
-| Static IR drop, worst rail | 1.41% | 1.41% |
-| Insertion point, setup slack at SS | `r_targets` input 21.5 ps, output 299.3 ps | output 271.7 ps after the AND; enable copies 197.8 ps |
-| Directory scan chains | 1,445 or 1,446 flops | 1,455 or 1,456 flops |
+| Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 33 (sign-off with `--only`) |
+|---|---|---|---|
+| Setup slack, `func` at SS | +4.5 ps | +2.0 ps | +0.9 ps |
+| Hold slack, worst (FF) | +3.1 ps | -1.35 ps | +2.6 ps |
+| Data slew, worst at SS | 0.282 ns | 0.378 ns | 0.293 ns |
+| Clock slew at TT, worst | 28.5 ps | 33.1 ps | 28.7 ps |
+| Port registers from the mean at SS | 45.6 ps | 46.1 ps | 46.2 ps |
+| Cells added, removed, moved | | 494, 64, 0 | 527, 64, 0 (463 new cells; the 64 are the renamed `r_targets` registers) |
+| Nets rerouted (sign-off's count) | | 1,078 | 1,116 |
+| Routed wire | 810,558 um | 821,721 um | 821,793 um |
+| Power, workload at TT | 138.76 mW | 138.90 mW | 138.90 mW |
+| Static IR drop, worst rail | 1.41% | 1.41% | 1.41% |
+| `r_targets` setup slack at SS | input 21.5 ps, output 299.3 ps | output 271.7 ps after the AND; enable copies 197.8 ps | not measured |
+| Directory scan chains | 1,445 or 1,446 flops | 1,455 or 1,456 flops | 1,455 or 1,456 flops |
 
 ## Building
 
