@@ -2,8 +2,9 @@ include = "signoff/sdir.limits.toml"
 design = "eco/sdir_b0_eco.json"
 name = "sdir_b0_eco"
 # Equivalence compares the edited netlist with a synthesis of its own, whose
-# ECC trees differ in structure from the released one.
-patience = 3
+# ECC trees differ in structure from the released one: their SAT run needs over
+# half an hour, which patience 3 cut at 1,800 s.
+patience = 10
 
 # the agent-enable ECO on B0's routed database
 
