@@ -95,7 +95,7 @@ signoff:
 	$(MAKE) gds >> build/make_a0.log 2>&1 & a0=$$!
 	$(MAKE) $(SIGNOFF_B0) gds >> build/make_b0.log 2>&1 & b0=$$!
 	wait $$b0 || { tail -20 build/make_b0.log; exit 1; }
-	$(MAKE) eco-slack eco >> build/make_eco.log 2>&1 & eco=$$!
+	$(MAKE) eco-slack eco eco-slack-after >> build/make_eco.log 2>&1 & eco=$$!
 	wait $$a0 || { tail -20 build/make_a0.log; exit 1; }
 	signoff run $(CONFIG) --out build/signoff/sdir -j $(SIGNOFF_THREADS) > build/signoff_a0.log 2>&1 & a0=$$!
 	signoff run signoff/sdir_b0.toml --out build/signoff/sdir_b0 -j $(SIGNOFF_THREADS) > build/signoff_b0.log 2>&1 & b0=$$!

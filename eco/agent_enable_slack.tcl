@@ -85,3 +85,40 @@ foreach bank {0 1 2 3} {
     report_checks -path_delay max -through $pins -format full_clock_expanded -fields {slew cap fanout} \
         -digits 1 >> $::env(SDIR_SLACK_REPORT).paths
 }
+
+# worst setup and hold paths through the ECO's new logic, where the database has it:
+# the enable copies, the wait and hold flops and the edit's gates, which all carry
+# agent_enable, agent_wait, agent_sample or agent_hold in their names
+set new_pins {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {agent_(enable|wait|sample|hold)} $name]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend new_pins [get_pins [string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+}
+if {[llength $new_pins] > 0} {
+    set report [open $::env(SDIR_SLACK_REPORT) a]
+    foreach {delay label} {max setup min hold} {
+        # one path for each path group (each clock, and the crossings' maximum delays); the worst of them
+        set path ""
+        foreach candidate [find_timing_paths -path_delay $delay -through $new_pins -group_path_count 1] {
+            if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+                set path $candidate
+            }
+        }
+        if {$path eq ""} {
+            error "no $label path through the new logic"
+        }
+        puts $report [format "new logic, worst %s at SS: %.1f ps from %s to %s" $label \
+            [expr {[get_property $path slack] * 1.0}] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        report_checks -path_delay $delay -through $new_pins -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $::env(SDIR_SLACK_REPORT).paths
+    }
+    puts $report "new logic: [llength $new_pins] output pins"
+    close $report
+}

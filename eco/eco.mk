@@ -51,7 +51,7 @@ SDIR_B0_BUILD := $(SDIR_ROOT)/build/flow_b0
 SDIR_ECO_RUN = SDIR_BUILD=$(SDIR_ECO_BUILD) SDIR_REVISION=B0 /usr/bin/time -f "$(1) %e s" -o $(SDIR_ECO_BUILD)/logs/$(1).time \
 	$(SDIR_OPENROAD) $(2) > $(SDIR_ECO_BUILD)/logs/$(1).log 2>&1 || (tail -20 $(SDIR_ECO_BUILD)/logs/$(1).log; exit 1)
 
-.PHONY: eco eco-slack eco-b0
+.PHONY: eco eco-slack eco-slack-after eco-b0
 eco: $(SDIR_ECO_BUILD)/final.gds
 
 # B0 up to its routed database, in its own make
@@ -66,6 +66,15 @@ $(SDIR_ECO_BUILD)/reports/targets_slack_b0.rpt: $(SDIR_B0_BUILD)/final.odb $(SDI
 	SDIR_SLACK_DB=$(SDIR_B0_BUILD)/final.odb SDIR_SLACK_SPEF=$(SDIR_B0_BUILD)/final.spef SDIR_SLACK_REPORT=$@ \
 		$(SDIR_OPENROAD) $(SDIR_ROOT)/eco/agent_enable_slack.tcl > $(SDIR_ECO_BUILD)/logs/targets_slack_b0.log 2>&1 \
 		|| (tail -20 $(SDIR_ECO_BUILD)/logs/targets_slack_b0.log; exit 1)
+	cat $@
+
+# the same table on the ECO's routed database, with the worst paths through the new logic
+eco-slack-after: $(SDIR_ECO_BUILD)/reports/targets_slack_eco.rpt
+
+$(SDIR_ECO_BUILD)/reports/targets_slack_eco.rpt: $(SDIR_ECO_BUILD)/final.odb $(SDIR_ROOT)/eco/agent_enable_slack.tcl
+	SDIR_SLACK_DB=$(SDIR_ECO_BUILD)/final.odb SDIR_SLACK_SPEF=$(SDIR_ECO_BUILD)/final.spef SDIR_SLACK_REPORT=$@ \
+		$(SDIR_OPENROAD) $(SDIR_ROOT)/eco/agent_enable_slack.tcl > $(SDIR_ECO_BUILD)/logs/targets_slack_eco.log 2>&1 \
+		|| (tail -20 $(SDIR_ECO_BUILD)/logs/targets_slack_eco.log; exit 1)
 	cat $@
 
 $(SDIR_ECO_BUILD)/eco.hash: $(SDIR_ECO_NETLIST) sdir-force
