@@ -139,6 +139,28 @@ eco-checks: $(SDIR_ECO_BUILD)/final.odb
 	SDIR_CLOCK_DB=$< SDIR_CLOCK_SPEF=$(SDIR_ECO_BUILD)/final.spef \
 		$(SDIR_OPENROAD) $(SDIR_ROOT)/scripts/clock_tree_report.tcl > $(SDIR_ECO_BUILD)/reports/clock_tree.rpt 2>&1
 	grep -A3 "insertion delay" $(SDIR_ECO_BUILD)/reports/clock_tree.rpt
+	$(MAKE) eco-cones eco-cones-bad
+
+# fan-in cones that the ECO left as B0 has them, and among them the ECC points
+# The ECC syndrome, correction and error registers and the SRAMs' check-bit inputs
+# must keep B0's gates: sign-off's equivalence leaves them undecided against the new
+# synthesis, and this shows that their logic is B0's signed-off logic, gate for gate.
+SDIR_ECO_CONES = $(SDIR_ROOT)/scripts/eco_cone_check.py --reference $(SDIR_B0_BUILD)/final.v \
+	--lef $(filter-out %asap7_tech_1x_201209.lef,$(SDIR_LEFS)) \
+	--points 'core\.bank\[\d\]\.pipeline\.(wb_data|r_ecc_word|r_ecc_way|ecc_way|r_ce|r_ue)\[?\d*\]?\S*/D' \
+	'core\.bank\[\d\]\.pipeline\.way\[\d\]\.macro\.macro/wd_in\[(5[7-9]|6[0-3])\]'
+
+.PHONY: eco-cones eco-cones-bad
+eco-cones: $(SDIR_ECO_BUILD)/final.odb
+	$(SDIR_ECO_CONES) --eco $(SDIR_ECO_BUILD)/final.v --report $(SDIR_ECO_BUILD)/reports/eco_cones.rpt
+
+# the same check on a copy whose check-bit driver reads a data bit must fail
+eco-cones-bad: $(SDIR_ECO_BUILD)/final.odb
+	mkdir -p $(SDIR_ECO_DFT)
+	$(SDIR_ROOT)/tests/cases/eco_cone_check_rewired_xor.py $(SDIR_ECO_BUILD)/final.v $(SDIR_ECO_DFT)/rewired_xor.v
+	if $(SDIR_ECO_CONES) --eco $(SDIR_ECO_DFT)/rewired_xor.v; then \
+		echo "eco-cones-bad: the rewired check bit passed"; exit 1; fi
+	echo "eco-cones-bad: the rewired check bit failed, as it must"
 
 # hand-off views of the ECO level, by the frozen flow's view script
 SDIR_ECO_HANDOFF := $(SDIR_ROOT)/build/handoff/B0_ECO
