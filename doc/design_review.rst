@@ -304,8 +304,11 @@ ECO level's design description, and the model cases are run by ``make model``.
      - The netlist is edited with the new logic only, from nets that the
        released netlist has, and equivalence compares it with the patched
        synthesis.
-     - sign-off ``equiv`` and ``goals`` of ``sdir_b0_eco``
-     - fixed (see the ECO run records for the equivalence result)
+     - sign-off ``equiv`` and ``goals`` of ``sdir_b0_eco``; ``make eco-cones``
+     - fixed: no cone is copied (run 34: goals pass, 0 cells moved, and 47,747
+       of 49,872 compare points keep B0's cones). Equivalence with the new
+       synthesis stays open on 96 ECC points, a ``tool:`` row in
+       ``signoff/pending``
    * - 23
      - Two existing checks fail. The bench reads 0x11 as an unused address,
        and sixteen flops on one chain break the rule that the directory chains

@@ -57,6 +57,7 @@ Run  Change                            Stage          WNS (ps)  TNS (ps)    Hold
 32   make signoff of f04d88e, B0       sign-off       +4.5      0           +3.1   0         0       75,719  11,214
 32   agent-enable ECO on B0            sign-off       +2.0      0           -1.4   n/a       0       76,149  n/a
 33   ECO with run 32's fixes           final stage    +0.9      0           +2.6   n/a       0       76,182  n/a
+34   ECO from committed files          sign-off       +0.9      0           +2.6   n/a       0       76,182  n/a
 ===  ================================  =============  ========  ==========  =====  ========  ======  ======  ==========
 
 Records:
@@ -127,3 +128,7 @@ Records:
   on the rebuilt B0 with its sign-off run
 - ``033-agent-enable-eco-again.rst``: the ECO again with the fixes of run 32's
   sign-off (hold margin, slew margin, the buffered reset pin)
+- ``034-agent-enable-eco-signoff.rst``: the ECO rebuilt from committed files
+  (run 33's result byte for byte), its whole sign-off run with ``--record``,
+  equivalence's undecided ECC points and the cone check that stands in for
+  them, and the worst paths through the new logic

@@ -80,25 +80,33 @@ them, the RTL and bench change is a patch in `eco/`, and
 `eco/agent_enable_edit.tcl` edits B0's routed database with the new logic only
 (`doc/plan.rst`, Agent-enable ECO of B0). A0 ships as released in 1.1.
 
-![routed B0 ECO of run 33: cells added by the ECO in magenta](runs/images/layout_b0_eco_run33.png)
+![routed B0 ECO of runs 33 and 34: cells added by the ECO in magenta](runs/images/layout_b0_eco_run33.png)
 
 Status: not signed off, and release 1.2 is not made. `make signoff` of
 release 1.1's commit f04d88e with an empty `build/` signed off A0 and B0 again
-with every recorded figure equal to release 1.1's (run 32). The ECO's first
-pass on that B0 (run 32, ECO scripts of commit cd59e8d) routed clean but failed
-sign-off on hold (-1.35 ps on two shift inputs), slew, an unbuffered
-`dir_rst_n`, the read-back copy and its frozen and goal settings; its second
-pass (run 33, commit 53aa98b) passes frozen, placement, routing, electrical,
-slack in both modes at every corner, clocks, power, IR drop and its own goals
-(no cell moved), run with `--only`. A
-whole sign-off run of run 33 has not been made. Equivalence with the synthesis
-of the patched RTL leaves the ECC trees of the four banks undecided (the rest
-proves), and the RTL comparison was last run before the read-back fix; both
-stand in `signoff/pending`, as do CI's 23 minutes against the 20-minute aim.
+with every recorded figure equal to release 1.1's (run 32). The ECO rebuilt
+from committed files on that B0 (run 34, commit 87f24fd, the same routed
+database as run 33) had a whole sign-off run with `--record`: 28 checks pass,
+among them bench, coverage, mutants, gate simulation, the RTL comparison,
+frozen, slack, electrical, clocks, DRC, LVS, power, IR drop and the ECO's own
+goals (no cell moved). Equivalence stays open, and the record check failed
+only on its own pending row, which is removed since. The ECO's figures are in
+`runs/signoff.csv`.
 
-| Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 33 (sign-off with `--only`) |
+Equivalence with the synthesis of the patched RTL leaves 84 ECC registers and
+12 SRAM check-bit inputs undecided at patience 10, and none differs. The cause
+is in the tool: its SAT sweep cannot decide two different XOR trees of the
+same parity, and it stayed undecided even with no time-out. The row in
+`signoff/pending` starts with `tool:`. The project's own stand-in is
+`make eco-cones` (in `make eco-checks`). It shows that all 620 ECC compare
+points keep B0's signed-off gates, cell for cell. That is not a proof against
+the new synthesis. No single `make signoff` of one commit has yet built and
+signed off A0, B0 and the ECO together.
+
+| Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 34 (whole sign-off; run 33's database) |
 |---|---|---|---|
 | Setup slack, `func` at SS | +4.5 ps | +2.0 ps | +0.9 ps |
+| TNS | 0 | 0 | 0 |
 | Hold slack, worst (FF) | +3.1 ps | -1.35 ps | +2.6 ps |
 | Data slew, worst at SS | 0.282 ns | 0.378 ns | 0.293 ns |
 | Clock slew at TT, worst | 28.5 ps | 33.1 ps | 28.7 ps |
@@ -108,7 +116,8 @@ stand in `signoff/pending`, as do CI's 23 minutes against the 20-minute aim.
 | Routed wire | 810,558 um | 821,721 um | 821,793 um |
 | Power, workload at TT | 138.76 mW | 138.90 mW | 138.90 mW |
 | Static IR drop, worst rail | 1.41% | 1.41% | 1.41% |
-| `r_targets` setup slack at SS | input 21.5 ps, output 299.3 ps | output 271.7 ps after the AND; enable copies 197.8 ps | not measured |
+| `r_targets` setup slack at SS | input 21.5 ps, output 299.3 ps | output 271.7 ps after the AND; enable copies 197.8 ps | output 243.3 ps; enable copies 196.5 ps |
+| Worst path through the new logic at SS | | | setup 72.3 ps (`init_busy` to an enable copy), hold 43.2 ps |
 | Directory scan chains | 1,445 or 1,446 flops | 1,455 or 1,456 flops | 1,455 or 1,456 flops |
 
 ## Building
@@ -129,8 +138,8 @@ Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Rumur.
 | `make handoff` | the hand-off views of both revisions and of the ECO under `build/handoff` (see `doc/integration.rst`) |
 | `make eco-source`, `make eco-synth` | the patched copy of the RTL and bench under `build/eco/src`, and its synthesis with the frozen flow's settings |
 | `make eco-bench` | sign-off's lock, design and bench checks of the ECO level on the patched copy |
-| `make eco-slack` | setup slack at SS at the input and output of each bank's `r_targets` on B0's routed database |
-| `make eco`, `make eco-checks` | the agent-enable ECO on B0's routed database to GDS in `build/flow_b0_eco`, and the project's own checks on it |
+| `make eco-slack`, `make eco-slack-after` | setup slack at SS at the input and output of each bank's `r_targets` on B0's routed database, and on the ECO's with the worst setup and hold paths through the new logic |
+| `make eco`, `make eco-checks` | the agent-enable ECO on B0's routed database to GDS in `build/flow_b0_eco`, and the project's own checks on it, with `make eco-cones` (fan-in cones kept from B0, the stand-in for equivalence's undecided ECC points) and its bad case `make eco-cones-bad` |
 | `make SDIR_REVISION=B0 ...` | any flow target for B0, in `build/flow_b0`, from A0's netlist, A0's floorplan pins and A0's scan chains |
 | `make check-b0-pins` | B0's pins against A0's: west, north and south pins keep name, coordinates and layer, east pins keep order and layer on the new edge (with `SDIR_REVISION=B0`) |
 | `make port-skew` | clock arrival of the port registers of the routed database against the register mean (a report) |
@@ -296,10 +305,14 @@ Known weaknesses:
 - The agent-enable ECO is not signed off (see Agent-enable ECO above). One
   `make signoff` of one commit that builds A0, B0 and the ECO has not been
   run: A0 and B0 come from `make signoff` of f04d88e (run 32), and the ECO's
-  stages ran on that B0 from later commits (runs 32 and 33). The ECO's
+  stages ran on that B0 from later commits (runs 32 to 34). Sign-off's
   equivalence check cannot decide the ECC trees, because the edited netlist
   keeps the released synthesis's structure and the patched RTL is synthesized
-  afresh.
+  afresh. It stands open as a `tool:` row. The stand-in, `make eco-cones`, is
+  structural: it shows that the ECC logic is B0's, and proves nothing against
+  the new synthesis. For those points the RTL comparison rests on 20,000
+  random cycles, as it did for B0. With patience 10, the ECO's sign-off run
+  takes about 100 minutes.
 - CI takes longer than the aim of 20 minutes: a clean clone with an empty
   HOME passed `.ci/run` in 27 minutes at commit a143210 (1,618 s) and in
   57 minutes at commit 240637c, at the lowest priority beside the global and
