@@ -872,3 +872,19 @@ Repair is by sizing first and then by buffering, on the new nets only: every
 net of the signed-off database is dont_touch, and so is every cell but the
 loads of new nets, which may be sized up only. Only the nets whose pins were
 added, removed or moved lose their wires and are routed again.
+
+Checks of the edit
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``sdir_b0_eco`` level compares the edited netlist with a new
+synthesis of the patched RTL (``equiv``) and with the patched RTL itself
+(``rtl``). It also compares the database with B0's routed one (``frozen``),
+and the goals count the cells added, removed and moved and the nets rerouted.
+Equivalence cannot decide the ECC parity trees. The edited netlist keeps the
+released synthesis's trees, the new synthesis builds them another way, and
+the SAT sweep cannot prove two XOR trees of different shape equal (run 34).
+``make eco-cones`` stands in for those points. For every compare point of the
+edited netlist, it follows the fan-in cone to flip-flops, macros and ports
+and checks that each cell is B0's, with the same master and nets. The ECC
+registers and the SRAM check-bit inputs must all keep their cones. This shows
+that the ECO left their logic as signed off in B0, and no more than that.
