@@ -51,8 +51,20 @@ took 101 minutes on 8 threads (00:08 to 01:49), most of it equivalence (6,032 s)
 
 The run recorded the level's figures in ``runs/signoff.csv`` (committed with
 this record), and the record check then failed only on its own pending row,
-which is gone since. With the row removed and nothing else changed, the same
-run would end SIGNOFF OPEN on equivalence alone. It was not run again.
+which is gone since. The whole run again on the same database with commit
+b93ec44's configuration (the row removed, the figures recorded) took 85
+minutes:
+
+.. code-block:: text
+
+   OPEN  equiv        4 of 6 items passed, 5100 s
+           error registers: 84 of 11778 registers' next states are undecided: ...
+           error macros: 12 of 1456 macro inputs are undecided: ...
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF OPEN sdir_b0_eco (not signed off): 29 passed; open: equiv;
+          not applicable: antenna, rebuilt, levels, faults
+
+The same 96 points stayed undecided.
 
 Equivalence left 349 points undecided at patience 3 (runs 32 and 33, cut at
 1,800 s) and 96 at patience 10. Every undecided point is in the ECC logic: the

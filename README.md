@@ -89,9 +89,10 @@ from committed files on that B0 (run 34, commit 87f24fd, the same routed
 database as run 33) had a whole sign-off run with `--record`: 28 checks pass,
 among them bench, coverage, mutants, gate simulation, the RTL comparison,
 frozen, slack, electrical, clocks, DRC, LVS, power, IR drop and the ECO's own
-goals (no cell moved). Equivalence stays open, and the record check failed
-only on its own pending row, which is removed since. The ECO's figures are in
-`runs/signoff.csv`.
+goals (no cell moved). The record check failed only on its own pending row.
+With that row removed and the figures recorded in `runs/signoff.csv`, a second
+whole run (commit b93ec44) gave SIGNOFF OPEN: 29 checks pass, the record
+among them, and equivalence alone stays open.
 
 Equivalence with the synthesis of the patched RTL leaves 84 ECC registers and
 12 SRAM check-bit inputs undecided at patience 10, and none differs. The cause
