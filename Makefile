@@ -89,7 +89,7 @@ signoff:
 	$(MAKE) floorplan
 	$(MAKE) $(SDIR_SCAN_SOURCE) > build/make_a0.log 2>&1 & a0=$$!
 	$(MAKE) $(SIGNOFF_B0) $(CURDIR)/build/flow_b0/global_place.odb > build/make_b0.log 2>&1 & b0=$$!
-	$(MAKE) eco-synth > build/make_eco.log 2>&1
+	$(MAKE) eco-synth eco-synth-reuse > build/make_eco.log 2>&1
 	wait $$a0 || { tail -20 build/make_a0.log; exit 1; }
 	wait $$b0 || { tail -20 build/make_b0.log; exit 1; }
 	$(MAKE) gds >> build/make_a0.log 2>&1 & a0=$$!

@@ -43,6 +43,78 @@ $(SDIR_ECO_NETLIST): $(SDIR_ECO_SYNTH)/synth.hash
 		|| (tail -20 $(SDIR_ECO_SYNTH)/logs/synth.log; exit 1)
 	test -s $@
 
+# equivalence's reference: an incremental synthesis of the patched copy
+# The released and the patched design are taken through the frozen synthesis script
+# up to ABC and compared there, point by point. Each point whose logic the patch
+# keeps gets the released netlist's gates, and every other point the patched
+# synthesis's. The released netlist is A0's synthesis, which B0 implements.
+SDIR_ECO_PREMAP := $(SDIR_ECO)/premap
+SDIR_ECO_REUSE := $(SDIR_ECO_SYNTH)/sdir_reuse.v
+SDIR_RELEASED_SYNTH := $(SDIR_A0_BUILD)/results/asap7/sdir/base
+SDIR_ECO_SYNTH_RESULTS := $(SDIR_ECO_SYNTH)/results/asap7/sdir/base
+SDIR_ECO_LOGIC_LEFS = $(filter-out %asap7_tech_1x_201209.lef,$(SDIR_LEFS))
+# $(1): released or patched, $(2): its canonical RTLIL, $(3): its synthesis database
+define sdir_eco_premap
+	rm -rf $(SDIR_ECO_PREMAP)/$(1) && mkdir -p $(SDIR_ECO_PREMAP)/$(1)/results/asap7/sdir/base
+	cp $(2) $(SDIR_ECO_PREMAP)/$(1)/results/asap7/sdir/base/
+	$(SDIR_ORFS) WORK_HOME=$(SDIR_ECO_PREMAP)/$(1) SYNTH_SCRIPT=$(SDIR_ROOT)/eco/synth_premap.tcl \
+		SDIR_PREMAP_JSON=$(SDIR_ECO_PREMAP)/$(1).json do-yosys > $(SDIR_ECO_PREMAP)/$(1).log 2>&1 \
+		|| (tail -20 $(SDIR_ECO_PREMAP)/$(1).log; exit 1)
+	test -s $(SDIR_ECO_PREMAP)/$(1).json
+	printf 'read_db %s\nwrite_verilog %s\n' $(3) $(SDIR_ECO_PREMAP)/$(1).v | openroad -no_init -no_splash -exit \
+		> $(SDIR_ECO_PREMAP)/$(1)_netlist.log 2>&1
+	if grep "ERROR" $(SDIR_ECO_PREMAP)/$(1)_netlist.log; then exit 1; fi
+	test -s $(SDIR_ECO_PREMAP)/$(1).v
+endef
+
+.PHONY: eco-synth-reuse eco-premap-bad
+eco-synth-reuse: $(SDIR_ECO_REUSE)
+
+$(SDIR_ECO_PREMAP)/premap.hash: $(SDIR_NETLIST) $(SDIR_ECO_NETLIST) sdir-force
+	$(call sdir_input_hash,$(SDIR_RELEASED_SYNTH)/1_1_yosys_canonicalize.rtlil $(SDIR_RELEASED_SYNTH)/1_2_yosys.v \
+		$(SDIR_ECO_SYNTH_RESULTS)/1_1_yosys_canonicalize.rtlil $(SDIR_ECO_NETLIST) $(SDIR_ROOT)/eco/synth_premap.tcl \
+		$(SDIR_ROOT)/flow/synth.tcl $(SDIR_ROOT)/flow/config.mk,$(SDIR_DONT_USE) $(SDIR_PERIOD))
+
+$(SDIR_ECO_PREMAP)/premap.done: $(SDIR_ECO_PREMAP)/premap.hash
+	rm -f $@
+	$(call sdir_eco_premap,released,$(SDIR_RELEASED_SYNTH)/1_1_yosys_canonicalize.rtlil,$(SDIR_RELEASED_SYNTH)/1_synth.odb)
+	$(call sdir_eco_premap,patched,$(SDIR_ECO_SYNTH_RESULTS)/1_1_yosys_canonicalize.rtlil,$(SDIR_ECO_SYNTH_RESULTS)/1_synth.odb)
+	touch $@
+
+$(SDIR_ECO_PREMAP)/reuse.hash: $(SDIR_ECO_PREMAP)/premap.done sdir-force
+	$(call sdir_input_hash,$(addprefix $(SDIR_ECO_PREMAP)/,released.json patched.json released.v patched.v) \
+		$(SDIR_ROOT)/scripts/eco_premap_compare.py $(SDIR_ROOT)/scripts/eco_reuse_netlist.py \
+		$(SDIR_ROOT)/scripts/eco_cone_check.py)
+
+$(SDIR_ECO_REUSE): $(SDIR_ECO_PREMAP)/reuse.hash
+	rm -f $@
+	$(SDIR_ROOT)/scripts/eco_premap_compare.py --released $(SDIR_ECO_PREMAP)/released.json \
+		--patched $(SDIR_ECO_PREMAP)/patched.json --same $(SDIR_ECO_PREMAP)/same.txt \
+		--same-nets $(SDIR_ECO_PREMAP)/same_nets.txt --pairs $(SDIR_ECO_PREMAP)/pairs.txt \
+		--work $(SDIR_ECO_PREMAP)/miter --report $(SDIR_ECO_PREMAP)/premap.rpt
+	$(SDIR_ROOT)/scripts/eco_reuse_netlist.py --released $(SDIR_ECO_PREMAP)/released.v --patched $(SDIR_ECO_PREMAP)/patched.v \
+		--points $(SDIR_ECO_PREMAP)/same.txt --nets $(SDIR_ECO_PREMAP)/same_nets.txt --pairs $(SDIR_ECO_PREMAP)/pairs.txt \
+		--lef $(SDIR_ECO_LOGIC_LEFS) --out $@.new | tee $(SDIR_ECO_PREMAP)/reuse.rpt
+	mv $@.new $@
+
+# the comparison must find a changed gate: in a copy of the patched design whose XOR
+# gate driving bank 0's check bit 57 is an XNOR, neither that macro input nor the
+# gate's named net may keep the released gates
+SDIR_ECO_BAD_POINT := core.bank[0].pipeline.way[0].macro.macro/wd_in[57]
+SDIR_ECO_BAD_NET := core.bank[0].pipeline.sram_write_word[57]
+eco-premap-bad: $(SDIR_ECO_REUSE)
+	$(SDIR_ROOT)/tests/cases/eco_premap_changed_gate.py $(SDIR_ECO_PREMAP)/patched.json $(SDIR_ECO_PREMAP)/changed_gate.json \
+		'$(SDIR_ECO_BAD_POINT)'
+	$(SDIR_ROOT)/scripts/eco_premap_compare.py --released $(SDIR_ECO_PREMAP)/released.json \
+		--patched $(SDIR_ECO_PREMAP)/changed_gate.json --same $(SDIR_ECO_PREMAP)/changed_gate_same.txt \
+		--same-nets $(SDIR_ECO_PREMAP)/changed_gate_nets.txt --work $(SDIR_ECO_PREMAP)/changed_gate_miter
+	grep -qxF '$(SDIR_ECO_BAD_POINT)' $(SDIR_ECO_PREMAP)/same.txt
+	grep -qxF '$(SDIR_ECO_BAD_NET)' $(SDIR_ECO_PREMAP)/same_nets.txt
+	if grep -qxF '$(SDIR_ECO_BAD_POINT)' $(SDIR_ECO_PREMAP)/changed_gate_same.txt \
+		|| grep -qxF '$(SDIR_ECO_BAD_NET)' $(SDIR_ECO_PREMAP)/changed_gate_nets.txt; then \
+		echo "eco-premap-bad: the changed gate's point or net kept the released gates"; exit 1; fi
+	echo "eco-premap-bad: the changed gate's point and net take the patched synthesis's gates, as they must"
+
 # the ECO on B0's routed database, as make rebuilds it
 # The edit writes eco.odb in the ECO's own build folder, and the frozen flow's ECO
 # route and final stages take it from there unchanged.
@@ -139,7 +211,7 @@ eco-checks: $(SDIR_ECO_BUILD)/final.odb
 	SDIR_CLOCK_DB=$< SDIR_CLOCK_SPEF=$(SDIR_ECO_BUILD)/final.spef \
 		$(SDIR_OPENROAD) $(SDIR_ROOT)/scripts/clock_tree_report.tcl > $(SDIR_ECO_BUILD)/reports/clock_tree.rpt 2>&1
 	grep -A3 "insertion delay" $(SDIR_ECO_BUILD)/reports/clock_tree.rpt
-	$(MAKE) eco-cones eco-cones-bad
+	$(MAKE) eco-cones eco-cones-bad eco-premap-bad
 
 # fan-in cones that the ECO left as B0 has them, and among them the ECC points
 # The ECC syndrome, correction and error registers and the SRAMs' check-bit inputs

@@ -1,18 +1,25 @@
 include = "signoff/sdir.limits.toml"
 design = "eco/sdir_b0_eco.json"
 name = "sdir_b0_eco"
-# Equivalence compares the edited netlist with a synthesis of its own, whose
-# ECC trees differ in structure from the released one: their SAT run needs over
-# half an hour, which patience 3 cut at 1,800 s.
-patience = 10
+# The RTL comparison's random runs take about 45 minutes here (2,513 s in run
+# 34), as B0's did (3,129 s), so the time-outs get the margin that the ECO's
+# first runs had.
+patience = 3
 
 # the agent-enable ECO on B0's routed database
 
 [vars]
 layout = "build/flow_b0_eco/final"
 
+# Equivalence's reference is an incremental synthesis of the patched copy (make
+# eco-synth-reuse): the patched RTL through the frozen synthesis, with the
+# released synthesis's gates on every compare point and named net whose logic the
+# patch keeps, as the comparison of the two designs before mapping shows. Against
+# the full synthesis (build/eco/synth/results/asap7/sdir/base/1_2_yosys.v), whose
+# ECC parity trees differ in structure from the released ones that the edited
+# netlist keeps, 96 ECC points stayed undecided at patience 10 (run 34).
 [files]
-synth = "build/eco/synth/results/asap7/sdir/base/1_2_yosys.v"
+synth = "build/eco/synth/sdir_reuse.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
