@@ -302,13 +302,15 @@ ECO level's design description, and the model cases are run by ``make model``.
        buses, in a band at 73%.
      - high
      - The netlist is edited with the new logic only, from nets that the
-       released netlist has, and equivalence compares it with the patched
-       synthesis.
-     - sign-off ``equiv`` and ``goals`` of ``sdir_b0_eco``; ``make eco-cones``
+       released netlist has. Equivalence compares it with an incremental
+       synthesis of the patched RTL, which keeps the released gates where the
+       logic is unchanged (``doc/plan.rst``, Checks of the edit).
+     - sign-off ``equiv`` and ``goals`` of ``sdir_b0_eco``; ``make eco-cones``;
+       ``make eco-premap-bad``
      - fixed: no cone is copied (run 34: goals pass, 0 cells moved, and 47,747
-       of 49,872 compare points keep B0's cones). Equivalence with the new
-       synthesis stays open on 96 ECC points, a ``tool:`` row in
-       ``signoff/pending``
+       of 49,872 compare points keep B0's cones). Against the full new
+       synthesis, equivalence left 96 ECC points undecided (run 34). Against
+       the incremental synthesis it passes (run 35)
    * - 23
      - Two existing checks fail. The bench reads 0x11 as an unused address,
        and sixteen flops on one chain break the rule that the directory chains

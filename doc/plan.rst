@@ -876,15 +876,55 @@ added, removed or moved lose their wires and are routed again.
 Checks of the edit
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``sdir_b0_eco`` level compares the edited netlist with a new
-synthesis of the patched RTL (``equiv``) and with the patched RTL itself
-(``rtl``). It also compares the database with B0's routed one (``frozen``),
-and the goals count the cells added, removed and moved and the nets rerouted.
-Equivalence cannot decide the ECC parity trees. The edited netlist keeps the
-released synthesis's trees, the new synthesis builds them another way, and
-the SAT sweep cannot prove two XOR trees of different shape equal (run 34).
-``make eco-cones`` stands in for those points. For every compare point of the
-edited netlist, it follows the fan-in cone to flip-flops, macros and ports
-and checks that each cell is B0's, with the same master and nets. The ECC
-registers and the SRAM check-bit inputs must all keep their cones. This shows
-that the ECO left their logic as signed off in B0, and no more than that.
+Sign-off's ``sdir_b0_eco`` level compares the edited netlist with a synthesis
+of the patched RTL (``equiv``) and with the patched RTL itself (``rtl``). It
+also compares the database with B0's routed one (``frozen``), and the goals
+count the cells added, removed and moved and the nets rerouted.
+
+Equivalence's reference is an incremental synthesis of the patched copy
+(``make eco-synth-reuse``), as an ECO flow keeps the released gates where the
+logic has not changed:
+
+1. The released RTL and the patched RTL go through the frozen synthesis
+   script up to the point where it hands the logic to ABC
+   (``eco/synth_premap.tcl``). There the flip-flops are mapped and named after
+   their RTL registers, and the rest is Yosys's own gates.
+2. ``scripts/eco_premap_compare.py`` compares the two designs there. Each
+   compare point (a flip-flop, clock gate or macro input, or an output port)
+   and each named net gets its fan-in cone hashed as an and-inverter graph with
+   XOR and multiplexer nodes, back to flip-flops, macros and ports. Registers
+   and clock gates that only one design has under their name are paired when
+   their input cones are equal (the 64 ``r_targets`` registers, which the
+   released synthesis named after the bank's ``tracker_alloc_targets`` port,
+   and 26 clock gates). A point or net whose cone differs in structure goes
+   into one miter. Its pairs that agree on 256 random patterns are proved
+   equal or not by ABC's SAT sweep (``&fraig -x``). Up to eight pairs that
+   differ in simulation go in as guards, and the script fails if ABC proves
+   one of them equal.
+3. ``scripts/eco_reuse_netlist.py`` starts from the patched synthesis. Each
+   compare point and named net with equal logic is driven by a copy of the
+   released synthesis's gates for it, back to the patched netlist's own
+   flip-flops, macros and ports. Gates that then drive nothing are removed.
+   Output ports keep the patched gates. So do points whose released cone ends
+   at a clock gate that synthesis named anew.
+
+Every point that the patch changes is compared with the patched synthesis's
+own gates. For example, each bank's result item, the tracker's pending
+targets and the register block's decode, read data and write path are
+compared this way. The ECC syndrome, correction and check-bit logic is
+compared with the released gates, which the edited netlist keeps. The
+released synthesis is the netlist that B0's sign-off proved equal to B0's
+routed database.
+
+Equivalence against the full synthesis of the patched copy left 96 ECC points
+undecided at patience 10 (run 34). Its ECC parity trees differ in shape from
+the released ones, and the SAT sweep cannot prove two XOR trees of different
+shape equal. Against the incremental synthesis it decides every point (run
+35). ``make eco-premap-bad`` gives the comparison a patched design in which
+the XOR gate that drives bank 0's check bit 57 is an XNOR. That macro input
+and its named net must then take the patched synthesis's gates.
+
+``make eco-cones`` also compares the edited netlist with B0's routed one. For
+every compare point, it follows the fan-in cone to flip-flops, macros and
+ports and checks that each cell is B0's, with the same master and nets. The
+ECC registers and the SRAM check-bit inputs must all keep their cones.

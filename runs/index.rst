@@ -132,3 +132,5 @@ Records:
   (run 33's result byte for byte), its whole sign-off run with ``--record``,
   equivalence's undecided ECC points and the cone check that stands in for
   them, and the worst paths through the new logic
+- ``035-eco-equivalence-reference.rst``: why equivalence could not decide the
+  ECO's ECC points, and the incremental synthesis that it now passes against
