@@ -94,15 +94,18 @@ With that row removed and the figures recorded in `runs/signoff.csv`, a second
 whole run (commit b93ec44) gave SIGNOFF OPEN: 29 checks pass, the record
 among them, and equivalence alone stays open.
 
-Equivalence with the synthesis of the patched RTL leaves 84 ECC registers and
-12 SRAM check-bit inputs undecided at patience 10, and none differs. The cause
-is in the tool: its SAT sweep cannot decide two different XOR trees of the
-same parity, and it stayed undecided even with no time-out. The row in
-`signoff/pending` starts with `tool:`. The project's own stand-in is
-`make eco-cones` (in `make eco-checks`). It shows that all 620 ECC compare
-points keep B0's signed-off gates, cell for cell. That is not a proof against
-the new synthesis. No single `make signoff` of one commit has yet built and
-signed off A0, B0 and the ECO together.
+Equivalence with a full synthesis of the patched RTL left 84 ECC registers and
+12 SRAM check-bit inputs undecided at patience 10, and none differs. ABC maps
+the unchanged ECC logic another way once the design around it has changed, and
+the SAT sweep cannot prove two parity trees of different shape equal (run 35).
+Equivalence's reference is now an incremental synthesis of the patched RTL
+(`make eco-synth-reuse`, commit 2630aef). It keeps the released synthesis's
+gates on every compare point and named net whose logic the patch keeps, and
+the patched synthesis's gates on the rest. On run 34's database, equivalence
+against it passes in 95 s, and so do gate simulation, size and structure (run
+35). `make eco-cones` still shows that all 620 ECC compare points keep B0's
+signed-off gates, cell for cell. No single `make signoff` of one commit has yet
+built and signed off A0, B0 and the ECO together.
 
 | Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 34 (whole sign-off; run 33's database) |
 |---|---|---|---|
@@ -140,7 +143,8 @@ Yosys, OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Rumur.
 | `make eco-source`, `make eco-synth` | the patched copy of the RTL and bench under `build/eco/src`, and its synthesis with the frozen flow's settings |
 | `make eco-bench` | sign-off's lock, design and bench checks of the ECO level on the patched copy |
 | `make eco-slack`, `make eco-slack-after` | setup slack at SS at the input and output of each bank's `r_targets` on B0's routed database, and on the ECO's with the worst setup and hold paths through the new logic |
-| `make eco`, `make eco-checks` | the agent-enable ECO on B0's routed database to GDS in `build/flow_b0_eco`, and the project's own checks on it, with `make eco-cones` (fan-in cones kept from B0, the stand-in for equivalence's undecided ECC points) and its bad case `make eco-cones-bad` |
+| `make eco-synth-reuse` | equivalence's reference for the ECO: the released and patched designs compared before mapping, and the patched synthesis with the released gates wherever the logic is unchanged, in `build/eco/synth/sdir_reuse.v` (about ten minutes) |
+| `make eco`, `make eco-checks` | the agent-enable ECO on B0's routed database to GDS in `build/flow_b0_eco`, and the project's own checks on it, with `make eco-cones` (fan-in cones kept from B0), `make eco-premap-bad` (a changed gate must lose its point in the comparison before mapping) and `make eco-cones-bad` |
 | `make SDIR_REVISION=B0 ...` | any flow target for B0, in `build/flow_b0`, from A0's netlist, A0's floorplan pins and A0's scan chains |
 | `make check-b0-pins` | B0's pins against A0's: west, north and south pins keep name, coordinates and layer, east pins keep order and layer on the new edge (with `SDIR_REVISION=B0`) |
 | `make port-skew` | clock arrival of the port registers of the routed database against the register mean (a report) |
@@ -306,14 +310,16 @@ Known weaknesses:
 - The agent-enable ECO is not signed off (see Agent-enable ECO above). One
   `make signoff` of one commit that builds A0, B0 and the ECO has not been
   run: A0 and B0 come from `make signoff` of f04d88e (run 32), and the ECO's
-  stages ran on that B0 from later commits (runs 32 to 34). Sign-off's
-  equivalence check cannot decide the ECC trees, because the edited netlist
-  keeps the released synthesis's structure and the patched RTL is synthesized
-  afresh. It stands open as a `tool:` row. The stand-in, `make eco-cones`, is
-  structural: it shows that the ECC logic is B0's, and proves nothing against
-  the new synthesis. For those points the RTL comparison rests on 20,000
-  random cycles, as it did for B0. With patience 10, the ECO's sign-off run
-  takes about 100 minutes.
+  stages ran on that B0 from later commits (runs 32 to 35).
+- Equivalence compares the ECO's ECC logic with the released synthesis's gates,
+  not with a fresh mapping of it. The incremental synthesis takes the released
+  gates wherever the patched and the released design have equal logic before
+  mapping, by equal structure or by an ABC proof (`doc/plan.rst`, Checks of the
+  edit). That those gates implement the RTL rests on B0's sign-off, and for the
+  ECC points on the RTL comparison's 20,000 random cycles, as it did for B0.
+  The scripts that build the reference are the project's own. A fault in them
+  would change what equivalence compares against. Gate simulation of the bench
+  on the reference passes (run 35).
 - CI takes longer than the aim of 20 minutes: a clean clone with an empty
   HOME passed `.ci/run` in 27 minutes at commit a143210 (1,618 s) and in
   57 minutes at commit 240637c, at the lowest priority beside the global and
