@@ -134,3 +134,6 @@ Records:
   them, and the worst paths through the new logic
 - ``035-eco-equivalence-reference.rst``: why equivalence could not decide the
   ECO's ECC points, and the incremental synthesis that it now passes against
+- ``036-clean-signoff-eco-route-killed.rst``: ``make signoff`` of commit
+  2630aef in a clean checkout: A0 and B0 rebuilt and signed off as in release
+  1.1, and the ECO route killed for memory beside both sign-off runs

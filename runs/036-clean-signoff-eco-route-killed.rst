@@ -1,0 +1,63 @@
+Run 36: make signoff of commit 2630aef in a clean checkout
+==========================================================
+
+``make signoff`` of commit 2630aef ran in a clean checkout with an empty
+``build/``, on the 15-core, 47 GB machine, with no other run beside it. It
+started at 05:20. A0's GDS was written at 08:40 and B0's at 08:53. It was to
+build A0, B0 and the ECO with their sign-off runs. It failed in the ECO route,
+so it did not give one run of one commit that signs off all three levels.
+
+A0 and B0
+---------
+
+Both revisions rebuilt exactly as in release 1.1. Their ``final.def`` files
+have the MD5 sums of run 32's (86c4ce83... for A0, e458e177... for B0).
+
+.. code-block:: text
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS sdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS sdir_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks pass on both routed databases: the floorplan rules,
+scan shift through the nine chains (3,148 cycles), reset simulation, port-skew
+and clock-tree reports, and on B0 the pin check (898 pins on A0's coordinates,
+120 east pins in A0's order).
+
+=====================================  ==============  ==============
+Figure (sign-off)                      A0              B0
+=====================================  ==============  ==============
+Setup slack, ``func`` at SS            +1.936 ps       +4.541 ps
+TNS                                    0               0
+Hold slack, worst (FF)                 +2.713 ps       +3.125 ps
+Data slew, worst at SS                 0.2845 ns       0.2821 ns
+Clock slew at TT, worst                30.5 ps         28.5 ps
+Port registers from the mean at SS     26.6 ps         45.6 ps
+Static IR drop, worst rail (VSS)       1.41%           1.41%
+Power, workload at TT                  138.90 mW       138.76 mW
+Routed wire                            767,378 um      810,558 um
+=====================================  ==============  ==============
+
+These are release 1.1's figures.
+
+The ECO
+-------
+
+The synthesis of the patched copy and the incremental synthesis were built
+beside A0's and B0's flows. The reference has the same content as run 35's
+(68,504 cells). The ``r_targets`` slack table on the rebuilt B0 equals
+``runs/eco/targets_slack_b0.rpt``. The edit took 703 s.
+
+The ECO route ran beside both revisions' sign-off runs. After 932 s the
+kernel's out-of-memory killer ended it (``openroad.bin``, 12.8 GB resident),
+and ``make signoff`` stopped there with an error. The two sign-off runs went
+on to their verdicts above. Commit 06a90c6 changes ``make signoff``. The ECO
+is edited and routed beside A0's sign-off run only, and B0's sign-off run
+starts once the ECO is routed. That order has not been run yet.
+
+After both sign-off runs had ended, ``make eco-slack eco eco-slack-after`` ran
+again in the same checkout, by hand, with nothing else in it. Beside it, the
+ECO level's whole sign-off run with ``--record`` ran on run 34's ECO database.
+The edit script, the ECO route and the final stage have not changed since run
+34, and run 34 was built on a B0 equal to this one.

@@ -104,8 +104,12 @@ gates on every compare point and named net whose logic the patch keeps, and
 the patched synthesis's gates on the rest. On run 34's database, equivalence
 against it passes in 95 s, and so do gate simulation, size and structure (run
 35). `make eco-cones` still shows that all 620 ECC compare points keep B0's
-signed-off gates, cell for cell. No single `make signoff` of one commit has yet
-built and signed off A0, B0 and the ECO together.
+signed-off gates, cell for cell. `make signoff` of commit 2630aef in a clean checkout (run 36) rebuilt A0 and
+B0 byte for byte as release 1.1 and signed both off again (SIGNOFF PASS, record
+30 of 30 each). Beside both sign-off runs, the kernel killed its ECO route for
+memory. Commit 06a90c6 routes the ECO beside A0's sign-off run only, and that
+order has not been run yet. So no single `make signoff` of one commit has yet
+built and signed off A0, B0 and the ECO together, and release 1.2 is not made.
 
 | Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 34 (whole sign-off; run 33's database) |
 |---|---|---|---|
@@ -307,10 +311,12 @@ Known weaknesses:
   `build/` is not, and no `[[rebuilt]]` view is listed for sign-off to compare.
 - `make signoff` runs both sign-off runs at once (about 10 GB each); beside
   two more, on a 48 GB machine, the kernel killed one (run 29).
-- The agent-enable ECO is not signed off (see Agent-enable ECO above). One
-  `make signoff` of one commit that builds A0, B0 and the ECO has not been
-  run: A0 and B0 come from `make signoff` of f04d88e (run 32), and the ECO's
-  stages ran on that B0 from later commits (runs 32 to 35).
+- The agent-enable ECO is not signed off in one build (see Agent-enable ECO
+  above). One `make signoff` of one commit that builds A0, B0 and the ECO has
+  not passed. Run 36 (commit 2630aef) lost its ECO route to the out-of-memory
+  killer beside both sign-off runs. The order of commit 06a90c6, with at most
+  two heavy jobs at a time, is not yet run. It needs about five and a half
+  hours.
 - Equivalence compares the ECO's ECC logic with the released synthesis's gates,
   not with a fresh mapping of it. The incremental synthesis takes the released
   gates wherever the patched and the released design have equal logic before
