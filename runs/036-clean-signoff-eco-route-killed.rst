@@ -57,7 +57,34 @@ is edited and routed beside A0's sign-off run only, and B0's sign-off run
 starts once the ECO is routed. That order has not been run yet.
 
 After both sign-off runs had ended, ``make eco-slack eco eco-slack-after`` ran
-again in the same checkout, by hand, with nothing else in it. Beside it, the
-ECO level's whole sign-off run with ``--record`` ran on run 34's ECO database.
-The edit script, the ECO route and the final stage have not changed since run
-34, and run 34 was built on a B0 equal to this one.
+again in the same checkout, by hand (ECO route 1,385 s in one pass, final stage
+249 s). Its ``final.def`` and ``final.v`` equal run 34's byte for byte
+(f0c20b0f... and 10f3d2b3...), and so does its ``r_targets`` table after the
+edit (``runs/eco/targets_slack_eco_run34.rpt``). So run 33's layout picture,
+``runs/images/layout_b0_eco_run33.png``, is this database's as well.
+
+Beside that rebuild, the ECO level's whole sign-off run with ``--record`` ran
+on run 34's equal database, with commit 06a90c6's files. Its configuration and
+reference are commit 2630aef's. It took 44 minutes on 6 threads:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 340 s
+   PASS  equiv        6 of 6 items passed, 1390 s
+   PASS  rtl          7 of 7 items passed, 2530 s
+   PASS  goals        15 of 15 items passed, 0 s
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sdir_b0_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Equivalence proved all 11,778 registers and 1,456 macro inputs equal to the
+incremental synthesis. The RTL comparison proved 11,351 of 11,809 registers
+and left the rest to its random runs, as for B0. The figures are run 34's:
+setup +0.897 ps, TNS 0, hold +2.561 ps, data slew 0.2925 ns, clock slew at TT
+28.7 ps, port registers within 46.2 ps of the mean, IR drop 1.41%, power
+138.90 mW, wire 821,793 um, and 527 cells added, 64 removed and 0 moved, with
+1,116 nets rerouted. ``synth_cells`` is 68,484, the size of the incremental
+synthesis.
+
+This signs off the ECO's database at the configuration of commit 2630aef. It
+is not one ``make signoff`` of one commit: the ECO stages were resumed by hand
+after the failure, and the sign-off read run 34's copy of the database.

@@ -107,9 +107,12 @@ against it passes in 95 s, and so do gate simulation, size and structure (run
 signed-off gates, cell for cell. `make signoff` of commit 2630aef in a clean checkout (run 36) rebuilt A0 and
 B0 byte for byte as release 1.1 and signed both off again (SIGNOFF PASS, record
 30 of 30 each). Beside both sign-off runs, the kernel killed its ECO route for
-memory. Commit 06a90c6 routes the ECO beside A0's sign-off run only, and that
-order has not been run yet. So no single `make signoff` of one commit has yet
-built and signed off A0, B0 and the ECO together, and release 1.2 is not made.
+memory. The ECO stages, resumed by hand in that checkout, rebuilt run 34's
+ECO database byte for byte. The ECO level's whole sign-off run with `--record`
+on that database gave SIGNOFF PASS (29 passed, equivalence among them; run 36).
+Commit 06a90c6 routes the ECO beside A0's sign-off run only, and that order has
+not been run yet. So no single `make signoff` of one commit has yet built and
+signed off A0, B0 and the ECO together, and release 1.2 is not made.
 
 | Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 34 (whole sign-off; run 33's database) |
 |---|---|---|---|
