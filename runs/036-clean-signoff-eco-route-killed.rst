@@ -88,3 +88,9 @@ synthesis.
 This signs off the ECO's database at the configuration of commit 2630aef. It
 is not one ``make signoff`` of one commit: the ECO stages were resumed by hand
 after the failure, and the sign-off read run 34's copy of the database.
+
+``make eco-checks`` on the rebuilt ECO database in the clean checkout passes:
+the floorplan and layout rules, chains of 1,455 or 1,456 flops on the eight
+``dir_clk`` chains, scan shift, reset simulation, the B0 pin check, port skew,
+the clock tree report, ``make eco-cones`` and the bad cases
+``make eco-cones-bad`` and ``make eco-premap-bad``.

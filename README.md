@@ -82,7 +82,7 @@ them, the RTL and bench change is a patch in `eco/`, and
 
 ![routed B0 ECO of runs 33 and 34: cells added by the ECO in magenta](runs/images/layout_b0_eco_run33.png)
 
-Status: not signed off, and release 1.2 is not made. `make signoff` of
+Status: the ECO level is signed off on its database (run 36), not yet in one build, and release 1.2 is not made. `make signoff` of
 release 1.1's commit f04d88e with an empty `build/` signed off A0 and B0 again
 with every recorded figure equal to release 1.1's (run 32). The ECO rebuilt
 from committed files on that B0 (run 34, commit 87f24fd, the same routed
