@@ -91,8 +91,8 @@ over the register ring in this order:
 #. Zero the DRAM directory region.
 #. Write ``DIR_BASE_LO``, ``DIR_BASE_HI`` and ``NODE_ID``.
 #. Write ``CTRL`` with ``init`` set and ``enable`` clear.
-#. Read ``STATUS`` until ``init_done`` is 1. The walk takes 1,024 ``dir_clk``
-   cycles, about 1.14 us. During the walk every access to the node is
+#. Read ``STATUS`` until ``init_done`` is 1. The walk takes 256 ``dir_clk``
+   cycles, about 0.28 us. During the walk every access to the node is
    answered with ``error`` set and ``data`` 2, and must be repeated.
 #. Make sure the cluster's caches are empty. After a cold reset of the whole
    cluster they are.

@@ -30,7 +30,7 @@ Port                    Direction    Description
 Each reset is asserted asynchronously and released synchronously inside the
 block, two edges of its own clock after the pin rises. Every port belongs to
 the ``dir_clk`` domain except ``ring_in_*`` and ``ring_out_*``, which belong to
-``ring_clk``.
+``ring_clk``. Either clock may be stopped while its own reset is held.
 
 Host link
 ---------
@@ -38,7 +38,8 @@ Host link
 The host snoop port is a subset of an AMBA CHI link. The block receives snoops
 on the RXSNP channel and sends snoop responses on the TXRSP channel. Both
 channels are credited: a flit may be sent only while the sender holds a credit
-from the receiver, and each ``lcrdv`` pulse grants one credit.
+from the receiver, and each ``lcrdv`` pulse grants one credit. The host may have several snoops of one
+line outstanding.
 
 =========================  =====  =============================================
 Port                       Dir    Description
@@ -113,10 +114,13 @@ entry that its flit used is freed. When the host lowers
 ``host_rxlinkactivereq``, the block grants no more credits. The host returns
 each credit that it still holds with an SnpLCrdReturn flit, and the block
 lowers ``host_rxlinkactiveack`` once it holds all 8 credits again. Snoops
-already received are still answered.
+already received are still answered. A credit can still be granted in the cycle
+in which ``host_rxlinkactivereq`` is first low. The host returns it with the
+others. An SnpLCrdReturn received while the link is active returns its credit,
+which the block grants again.
 
-The block raises ``host_txlinkactivereq`` in the second cycle after its reset
-ends and keeps it high. It sends a response only while
+``host_txlinkactivereq`` is first sampled high at the fourth ``dir_clk`` edge
+after ``dir_rst_n`` rises, and stays high. It sends a response only while
 ``host_txlinkactiveack`` is high and it holds a credit from the host. The host
 may grant up to 15 credits. The block never sends an RspLCrdReturn flit.
 
@@ -185,7 +189,9 @@ Every accepted request gets exactly one completion, on the completion port of
 the request port that accepted it. ReadShared is granted S, ReadUnique and
 CleanUnique are granted U, and Evict and WriteBack are granted I. A request
 with a reserved opcode or a reserved bit set is granted I with ``error`` set
-and changes nothing.
+and changes nothing. A request with a reserved opcode or bit is looked up and
+ordered on its line like any other request, so it can cause a fill and a
+spill. It leaves the line's entry unchanged.
 
 Filtered snoop
 ~~~~~~~~~~~~~~
@@ -329,8 +335,11 @@ carries the read data (or the write data for a write), with ``hop`` 0.
 
 A request that arrives while the node is still busy, or while the directory is
 in reset or running its initialization walk, is answered at once in its own
-slot, with ``error`` set and ``data`` 1 (busy) or 2 (directory not ready). A
-read of an unused address returns 0. In the ECO revision of B0, 0x11 is
+slot, with ``error`` set and ``data`` 1 (busy) or 2 (directory not ready).
+When both apply, the code is 1. The node stays busy until its clock-crossing
+handshake is idle again, so a request that arrives up to two ring cycles after
+the node's response can still be answered busy (code 1). A read of an unused
+address returns 0. In the ECO revision of B0, 0x11 is
 ``AGENT_ENABLE`` and no longer an unused address.
 
 Registers
@@ -352,18 +361,23 @@ Address   Name              Reset   Fields
 0x05      ``ERR_LOG``       0       first error, sticky. [0] ``valid``, [2:1]
                                     type (0 uncorrectable ECC, 1 DRAM parity,
                                     2 AXI read error, 3 AXI write error), [4:3]
-                                    bank, [6:5] way. Write 1 to [0] to clear
+                                    bank, [6:5] way. Writing 1 to [0] clears
+                                    ``valid`` only. The other fields and
+                                    ``ERR_LINE`` keep the last error until the
+                                    next one is logged
 0x06      ``ERR_LINE_LO``   0       line address of the first error, bits 31
                                     to 0
 0x07      ``ERR_LINE_HI``   0       line address bits 39 to 32 in [7:0]
 0x08+b    ``ECC_CE[b]``     0       corrected errors of bank b, 16 bits,
                                     saturating; a write clears it
-0x0C+b    ``ECC_UE[b]``     0       uncorrectable errors of bank b, as above
+0x0C+b    ``ECC_UE[b]``     0       uncorrectable ECC errors of bank b, as
+                                    above
 0x10      ``INJECT``        0       [0] ``arm``, [1] ``double``, [7:2] first
                                     bit, [13:8] second bit, [15:14] bank. The
                                     next SRAM write of that bank has the first
                                     bit, and with ``double`` the second one
-                                    too, inverted; ``arm`` then clears
+                                    too, inverted; ``arm`` then clears. Reads
+                                    back as written
 0x11      ``AGENT_ENABLE``  0xFFFF  ECO revision of B0 only. [15:0] one bit
                                     for each agent, 1 if it may be snooped
                                     (see Agent enable)
@@ -392,7 +406,8 @@ of the filled line for a DRAM parity or AXI read error, and of the spilled
 line for an AXI write error. ``bank`` is the line's bank, and ``way`` is the
 poisoned way for an ECC error and 0 otherwise. ``NODE_ID`` is reset with the
 directory, so software must write it before the host activates the snoop
-channel.
+channel. A response sent before the ring response to a ``NODE_ID`` write may
+carry the old or the new value.
 
 Directory function
 ------------------
@@ -559,8 +574,8 @@ served in broadcast mode. Software recovers by flushing the cluster, running
 the initialization walk and enabling the directory again.
 
 An AXI write error response to a spill means that the line's DRAM byte may
-still show fewer holders than the agents that hold the line. It is counted as
-an uncorrectable directory error: it is logged in ``ERR_LOG`` if that is empty
+still show fewer holders than the agents that hold the line. It is handled as
+an uncorrectable directory error, though not counted in ``ECC_UE``: it is logged in ``ERR_LOG`` if that is empty
 (type 3), and it sets ``STATUS.poisoned``, and so broadcast mode, in the cycle
 in which the response is accepted, before the spill counts as answered for the
 spill fence. Every fill that passes the fence after it is therefore served in
