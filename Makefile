@@ -83,8 +83,9 @@ images: $(IMAGE_ODB)
 # a sign-off run takes up to 14 GB and the ECO route 13 GB, and with both sign-off
 # runs beside the ECO route the kernel killed the route on a 48 GB machine (run 36).
 # The project's own checks run on each routed database and netlist, with the B0 pin
-# check on B0 and on the ECO, even when sign-off fails. The ECO's first sign-off run
-# records its figures in runs/signoff.csv, and later runs compare.
+# check on B0 and on the ECO, even when sign-off fails. A level's sign-off run records
+# its figures in runs/signoff.csv when the file has none of that level, and later runs
+# compare.
 SIGNOFF_B0 := SDIR_REVISION=B0 SDIR_BUILD=$(CURDIR)/build/flow_b0
 signoff:
 	status=0
@@ -99,14 +100,16 @@ signoff:
 	wait $$b0 || { tail -20 build/make_b0.log; exit 1; }
 	wait $$a0 || { tail -20 build/make_a0.log; exit 1; }
 	$(MAKE) eco-slack eco eco-slack-after >> build/make_eco.log 2>&1 & eco=$$!
-	signoff run $(CONFIG) --out build/signoff/sdir -j $(SIGNOFF_THREADS) > build/signoff_a0.log 2>&1 & a0=$$!
+	record=$$(grep -q '^sdir,' runs/signoff.csv || echo --record)
+	signoff run $(CONFIG) --out build/signoff/sdir -j $(SIGNOFF_THREADS) $$record > build/signoff_a0.log 2>&1 & a0=$$!
 	$(MAKE) SDIR_DFT_ODB=$(SDIR_BUILD)/final.odb check-layout scan-shift reset-xsim || status=1
 	$(MAKE) port-skew clock-tree || status=1
 	$(MAKE) $(SIGNOFF_B0) SDIR_DFT_ODB=$(CURDIR)/build/flow_b0/final.odb check-layout scan-shift reset-xsim || status=1
 	$(MAKE) $(SIGNOFF_B0) SDIR_B0_PINS_ODB=$(CURDIR)/build/flow_b0/final.odb check-b0-pins || status=1
 	$(MAKE) $(SIGNOFF_B0) port-skew clock-tree || status=1
 	wait $$eco || { tail -20 build/make_eco.log; exit 1; }
-	signoff run signoff/sdir_b0.toml --out build/signoff/sdir_b0 -j $(SIGNOFF_THREADS) > build/signoff_b0.log 2>&1 & b0=$$!
+	record=$$(grep -q '^sdir_b0,' runs/signoff.csv || echo --record)
+	signoff run signoff/sdir_b0.toml --out build/signoff/sdir_b0 -j $(SIGNOFF_THREADS) $$record > build/signoff_b0.log 2>&1 & b0=$$!
 	$(MAKE) eco-checks || status=1
 	wait $$a0 || status=1
 	tail -3 build/signoff_a0.log
