@@ -58,6 +58,9 @@ Run  Change                            Stage          WNS (ps)  TNS (ps)    Hold
 32   agent-enable ECO on B0            sign-off       +2.0      0           -1.4   n/a       0       76,149  n/a
 33   ECO with run 32's fixes           final stage    +0.9      0           +2.6   n/a       0       76,182  n/a
 34   ECO from committed files          sign-off       +0.9      0           +2.6   n/a       0       76,182  n/a
+37   make signoff of 7f5e48a, A0       sign-off       +1.9      0           +2.7   0         0       75,778  11,188
+37   make signoff of 7f5e48a, B0       sign-off       +4.5      0           +3.1   0         0       75,719  11,214
+37   make signoff of 7f5e48a, ECO      sign-off       +0.9      0           +2.6   n/a       0       76,182  n/a
 ===  ================================  =============  ========  ==========  =====  ========  ======  ======  ==========
 
 Records:
@@ -137,3 +140,6 @@ Records:
 - ``036-clean-signoff-eco-route-killed.rst``: ``make signoff`` of commit
   2630aef in a clean checkout: A0 and B0 rebuilt and signed off as in release
   1.1, and the ECO route killed for memory beside both sign-off runs
+- ``037-release-1.2.rst``: ``make signoff`` of commit 7f5e48a in a clean
+  checkout, A0, B0 and the ECO signed off in one run, the release checks, and
+  the shift-mode timing of ``scan_en`` tried on its databases

@@ -28,6 +28,11 @@ SIGNOFF PASS for both (Status), and `signoff run --release` of both revisions
 ended SIGNOFF PASS (run 30, on run 29's databases, which run 31 repeats byte
 for byte in the DEF).
 
+Release 1.2 is commit 7f5e48a. `make signoff` of a clean checkout of it with an
+empty `build/` (run 37) built A0, B0 and the agent-enable ECO of B0 from the
+sources and ended SIGNOFF PASS at all three levels, each with its recorded
+figures compared. A0 and B0 are release 1.1's layouts byte for byte.
+
 ## RTL freeze
 
 The scan-inserted netlist of the frozen RTL had 67,121 cells and a
@@ -82,37 +87,24 @@ them, the RTL and bench change is a patch in `eco/`, and
 
 ![routed B0 ECO of runs 33 and 34: cells added by the ECO in magenta](runs/images/layout_b0_eco_run33.png)
 
-Status: the ECO level is signed off on its database (run 36), not yet in one build, and release 1.2 is not made. `make signoff` of
-release 1.1's commit f04d88e with an empty `build/` signed off A0 and B0 again
-with every recorded figure equal to release 1.1's (run 32). The ECO rebuilt
-from committed files on that B0 (run 34, commit 87f24fd, the same routed
-database as run 33) had a whole sign-off run with `--record`: 28 checks pass,
-among them bench, coverage, mutants, gate simulation, the RTL comparison,
-frozen, slack, electrical, clocks, DRC, LVS, power, IR drop and the ECO's own
-goals (no cell moved). The record check failed only on its own pending row.
-With that row removed and the figures recorded in `runs/signoff.csv`, a second
-whole run (commit b93ec44) gave SIGNOFF OPEN: 29 checks pass, the record
-among them, and equivalence alone stays open.
+Release 1.2 (commit 7f5e48a) delivers the ECO. `make signoff` of a clean
+checkout of that commit (run 37) built A0 and B0, edited and routed the ECO on
+B0's routed database, and ended SIGNOFF PASS for `sdir`, `sdir_b0` and
+`sdir_b0_eco`, with the record check passing at each level. The ECO level's 30
+passed checks include frozen (no cell of B0 moved), equivalence against the
+incremental synthesis (`make eco-synth-reuse`, all 11,778 registers and 1,456
+macro inputs), the RTL comparison, gate simulation, DRC, LVS, power, IR drop
+and the ECO's own goals. The ECO's own checks pass: the B0 pin check, scan
+shift through chains of 1,455 or 1,456 flops, the reset simulation and
+`make eco-cones` (all 620 ECC compare points keep B0's signed-off gates, cell
+for cell).
 
-Equivalence with a full synthesis of the patched RTL left 84 ECC registers and
-12 SRAM check-bit inputs undecided at patience 10, and none differs. ABC maps
-the unchanged ECC logic another way once the design around it has changed, and
-the SAT sweep cannot prove two parity trees of different shape equal (run 35).
-Equivalence's reference is now an incremental synthesis of the patched RTL
-(`make eco-synth-reuse`, commit 2630aef). It keeps the released synthesis's
-gates on every compare point and named net whose logic the patch keeps, and
-the patched synthesis's gates on the rest. On run 34's database, equivalence
-against it passes in 95 s, and so do gate simulation, size and structure (run
-35). `make eco-cones` still shows that all 620 ECC compare points keep B0's
-signed-off gates, cell for cell. `make signoff` of commit 2630aef in a clean checkout (run 36) rebuilt A0 and
-B0 byte for byte as release 1.1 and signed both off again (SIGNOFF PASS, record
-30 of 30 each). Beside both sign-off runs, the kernel killed its ECO route for
-memory. The ECO stages, resumed by hand in that checkout, rebuilt run 34's
-ECO database byte for byte. The ECO level's whole sign-off run with `--record`
-on that database gave SIGNOFF PASS (29 passed, equivalence among them; run 36).
-Commit 06a90c6 routes the ECO beside A0's sign-off run only, and that order has
-not been run yet. So no single `make signoff` of one commit has yet built and
-signed off A0, B0 and the ECO together, and release 1.2 is not made.
+Equivalence with a plain synthesis of the patched RTL does not decide the ECC
+logic: ABC maps the unchanged ECC logic another way once the design around it
+has changed, and the SAT sweep cannot prove two parity trees of different
+shape equal (run 35). The incremental synthesis keeps the released
+synthesis's gates on every compare point and named net whose logic the patch
+keeps, and the patched synthesis's gates on the rest.
 
 | Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 34 (whole sign-off; run 33's database) |
 |---|---|---|---|
@@ -193,6 +185,10 @@ and ended with status 0 and:
 SIGNOFF PASS sdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS sdir_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
+
+`make signoff` of release 1.2's commit (run 37) rebuilt both revisions byte
+for byte as run 31 and signed them off again, with the ECO level (see
+Agent-enable ECO).
 
 Both runs compared the project with the locked limits and all 30 recorded
 figures with `runs/signoff.csv` (written from run 29's databases); every
@@ -285,8 +281,16 @@ Known weaknesses:
 - The model counterexamples are driven at the pins, but whether each sweep
   hits the internal race window is not observed.
 - The flow relaxes `scan_en` by a multicycle in its own session. The
-  relaxation rests on the shift-mode timing of the sign-off run, which meets
-  setup and hold on both routed revisions (run 29).
+  relaxation rests on the shift mode of sign-off, which leaves `scan_en` free
+  with the tester's input delays on both shift clocks, so its changes are timed
+  at every scan flop and clock gate test enable, at SS, TT and FF. Between the
+  two clocks it is bounded by one shift cycle (10 ns), beyond the
+  specification's 1 ns for ring crossings, so sign-off's `sdc` check fails that
+  limit in the shift mode (`signoff/pending`). Release 1.2's databases were
+  signed off while the shift mode held `scan_en` at 1 and timed no path from it.
+  With the shift constraints as they are now, sign-off's slack, constrained and
+  exceptions checks pass on release 1.2's A0 and B0, and A0's worst `scan_en`
+  paths have +3.62 ns of setup at SS and +16.5 ps of hold at FF (run 37).
 - A fill error poisons the directory two cycles before its entry can replay,
   a margin set by the PFT's staging and slot read. No assertion guards that
   margin if the replay path is shortened. A read beat accepted in the cycle
@@ -312,14 +316,12 @@ Known weaknesses:
   can take either revision below zero. `make handoff` built all twelve views
   of each revision from run 31's routed databases; none is committed, since
   `build/` is not, and no `[[rebuilt]]` view is listed for sign-off to compare.
-- `make signoff` runs both sign-off runs at once (about 10 GB each); beside
-  two more, on a 48 GB machine, the kernel killed one (run 29).
-- The agent-enable ECO is not signed off in one build (see Agent-enable ECO
-  above). One `make signoff` of one commit that builds A0, B0 and the ECO has
-  not passed. Run 36 (commit 2630aef) lost its ECO route to the out-of-memory
-  killer beside both sign-off runs. The order of commit 06a90c6, with at most
-  two heavy jobs at a time, is not yet run. It needs about five and a half
-  hours.
+- A sign-off run takes up to 14 GB and the ECO route 13 GB, so `make signoff`
+  runs at most two of them at once. With three, on a 48 GB machine, the
+  kernel killed one (runs 29 and 36).
+- Release 1.2 rests on one clean build of all three levels (run 37). Its
+  margins are release 1.1's and the ECO's (setup +1.9 / +4.5 / +0.9 ps, hold
+  +2.7 / +3.1 / +2.6 ps at sign-off). `make handoff` was not run on it.
 - Equivalence compares the ECO's ECC logic with the released synthesis's gates,
   not with a fresh mapping of it. The incremental synthesis takes the released
   gates wherever the patched and the released design have equal logic before
