@@ -64,6 +64,7 @@ checkout on these databases, with the lock and the recorded figures compared:
 .. code-block:: text
 
    SIGNOFF PASS sdir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdir_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS sdir_b0_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The hand-off views (``make handoff``) were not rebuilt in this run.

@@ -31,7 +31,8 @@ for byte in the DEF).
 Release 1.2 is commit 7f5e48a. `make signoff` of a clean checkout of it with an
 empty `build/` (run 37) built A0, B0 and the agent-enable ECO of B0 from the
 sources and ended SIGNOFF PASS at all three levels, each with its recorded
-figures compared. A0 and B0 are release 1.1's layouts byte for byte.
+figures compared, and `signoff run --release` of each level on its databases
+passed too. A0 and B0 are release 1.1's layouts byte for byte.
 
 ## RTL freeze
 
