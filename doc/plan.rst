@@ -273,10 +273,13 @@ A request from any port is registered at its pin and compared in the arrival
 stage against the PFT lines of its bank. The compare tags the request with the
 matching PFT entry, or with none, and the request is written into its bank's
 in-order queue. The arrival stage takes at most one request for each bank in a
-cycle. Among the ports that present a request to one bank, a port that was
-refused in the previous cycle goes first, and otherwise the order is host
-snoop, ``acc0``, ``acc1``. A port is refused while its bank queue is full or
-another port wins the bank.
+cycle. A port is refused while its bank queue is full or another port wins the
+bank. Among the ports that present a request to one bank, a refused port goes
+ahead of one that has not been refused, and of two refused ports the one that
+was refused first goes first. Ports first refused in the same cycle, and ports
+not yet refused, take the order host snoop, ``acc0``, ``acc1``. A request that
+is presented therefore enters its bank queue within three openings of that
+queue.
 
 =====  ==========  ==========================================================
 Cycle  Stage       Work
