@@ -390,15 +390,19 @@ taken from the arbiter path into the SRAM.
 Busy lines
 ----------
 
-Every transaction holds a tracker entry of its bank from its result stage
-until it is finished, including a transaction that sends no snoop. It is
-finished when its completion or host response has been accepted at the pin,
-every agent that it snooped has answered and its sharer correction, if any, has
-been written. The line is busy for that time. The tracker entry holds the set
-and way, and a lookup is busy when a valid entry of its bank names the same set
-and the way that it hits. A lookup that hits a busy line, or that has the same
-line as the request in the result stage ahead of it, parks in the PFT on a new
-or joined slot list and waits for that tracker entry to free.
+Every transaction holds a tracker entry of its bank from its result stage until
+it is finished, including a transaction that sends no snoop. It is finished
+when its completion or host response has been accepted at the pin, every agent
+that it snooped has answered and its sharer correction, if any, has been
+written. The line is busy for that time. The tracker entry holds the set and
+way, and a lookup is busy when a valid entry of its bank names the same set and
+a way whose tag is the lookup's line, whatever that way's state. A way that a
+valid entry names is never a victim, so it keeps the line's tag until the
+transaction is finished. This holds also for a line installed with no holder,
+whose way is written in state I with the dirty bit clear and so no longer hits.
+A lookup that finds its line busy, or that has the same line as the request in
+the result stage ahead of it, parks in the PFT on a new or joined slot list and
+waits for that tracker entry to free.
 
 This serializes transactions on a line. An agent is never snooped for a line
 whose completion it has not yet received, and a later requester never takes
