@@ -323,9 +323,12 @@ or a write (one way written). The arbiter takes, in order:
 #. the head of the bank queue.
 
 An install is the first replay of a filled PFT entry. The PFT stages filled
-entries ahead of the other ready entries into the replay register. An install
-is issued only while no other install is in the lookup or result stage and the
-bank's spill register is empty.
+entries ahead of the other ready entries into the replay register, and within
+each group the oldest entry first. An entry's age counts from its allocation
+and starts again after each successful replay that leaves it live, so the lines
+that wait in one bank are replayed in turn. An install is issued only while no
+other install is in the lookup or result stage and the bank's spill register is
+empty.
 
 A head that is tagged with a live PFT entry is appended to that entry's slot
 list without an SRAM access. An append is allowed only while no lookup of the
@@ -409,8 +412,15 @@ whose completion it has not yet received, and a later requester never takes
 ownership while an earlier one is still invalidating.
 
 In broadcast mode no way is read, so a lookup served in broadcast, and a
-tracker entry allocated in broadcast, compare by set only. Two lines of one set
-then wait for each other, which costs throughput but not order.
+tracker entry allocated in broadcast, compare by set only, and two lines of one
+set wait for each other. The PFT keeps that wait in order. A head looked up in
+broadcast is also busy while any live PFT entry of its bank holds a line of the
+same set, and a replay is busy while an older one does (see `Bank arbitration`_
+for the age of an entry). Such a lookup parks until a tracker entry of its bank
+frees. When the set becomes free, only the oldest entry of the set can take it,
+and after its replay that entry becomes the youngest. A parked line therefore
+waits for the transactions that already hold its set and for at most one
+transaction of each line parked before it.
 
 Misses, fills and replays
 -------------------------
@@ -440,12 +450,12 @@ A PFT entry that waits on a busy line does not pin a way. If its line is
 evicted meanwhile, its replay misses and the entry is fetched from DRAM again.
 
 Fill requests leave the PFT from a fill request register, a cycle or more after
-the miss, rotating over the banks. A fill request is held while any bank has a
-victim between its install and its acceptance by the spill queue. The spill
-and fill engine then passes it only when every spill that it accepted before
-the fill request has its write response. These two rules form the spill fence,
-which keeps DRAM reads behind older updates of the same byte. The AXI read ID
-is the PFT entry number.
+the miss, rotating over the banks and taking the oldest entry of a bank first.
+A fill request is held while any bank has a victim between its install and its
+acceptance by the spill queue. The spill and fill engine then passes it only
+when every spill that it accepted before the fill request has its write
+response. These two rules form the spill fence, which keeps DRAM reads behind
+older updates of the same byte. The AXI read ID is the PFT entry number.
 
 When the fill returns, the bank installs the entry. The install is a lookup of
 the set that chooses a victim in the lookup stage and writes the new entry,
