@@ -451,11 +451,13 @@ evicted meanwhile, its replay misses and the entry is fetched from DRAM again.
 
 Fill requests leave the PFT from a fill request register, a cycle or more after
 the miss, rotating over the banks and taking the oldest entry of a bank first.
-A fill request is held while any bank has a victim between its install and its
-acceptance by the spill queue. The spill and fill engine then passes it only
-when every spill that it accepted before the fill request has its write
-response. These two rules form the spill fence, which keeps DRAM reads behind
-older updates of the same byte. The AXI read ID is the PFT entry number.
+A bank keeps its turn through a cycle in which its PFT reads a slot for the
+replay register. A fill request is held while any bank has a victim between its
+install and its acceptance by the spill queue. The spill and fill engine then
+passes it only when every spill that it accepted before the fill request has
+its write response. These two rules form the spill fence, which keeps DRAM
+reads behind older updates of the same byte. The AXI read ID is the PFT entry
+number.
 
 When the fill returns, the bank installs the entry. The install is a lookup of
 the set that chooses a victim in the lookup stage and writes the new entry,
