@@ -297,12 +297,13 @@ Cycle  Stage       Work
 A snoop hit on an idle bank takes 6 cycles of the 7 allowed, which leaves one
 stage for wire delay across the block if it is needed. Each bank has a result
 queue of 4 entries in front of the four output ports (filtered snoop, the two
-completion ports and the host response). Each output port has one register
-and chooses round-robin among the four result queues and, for the completion
-and response ports, the tracker. The choice is made without the pin's ready,
-which only enables the register load and the pop of the chosen entry. The
-ready therefore passes through a few gates only, and no skid register is
-needed.
+completion ports and the host response). Each output port has one register and
+chooses round-robin among the four result queues and, for the completion and
+response ports, the tracker. The tracker offers one completion or response at a
+time and takes its entries in turn, starting after the entry whose completion
+or response it sent last. The choice is made without the pin's ready, which
+only enables the register load and the pop of the chosen entry. The ready
+therefore passes through a few gates only, and no skid register is needed.
 
 The pending-fill table and the tracker are divided among the banks. Each bank
 has PFT_ENTRIES/4 PFT lines, 16 request slots and 4 tracker entries of its
