@@ -41,7 +41,7 @@ diff -ruN a/rtl/sdir.sv b/rtl/sdir.sv
 diff -ruN a/rtl/sdir_bank.sv b/rtl/sdir_bank.sv
 --- a/rtl/sdir_bank.sv
 +++ b/rtl/sdir_bank.sv
-@@ -101,7 +101,12 @@
+@@ -104,7 +104,12 @@
    output logic [LINE_BITS-1:0]                      spill_line,
    output logic [1:0]                                spill_state,
    output logic [AGENTS-1:0]                         spill_sharers,
@@ -55,7 +55,7 @@ diff -ruN a/rtl/sdir_bank.sv b/rtl/sdir_bank.sv
  );
  
    localparam int DEPTH = BANK_QUEUE_DEPTH;
-@@ -885,11 +890,23 @@
+@@ -904,11 +909,23 @@
    assign spill_sharers = spill_held_sharers;
    assign spill_busy = spill_held || (wb_valid && wb_spill);
  
@@ -81,7 +81,7 @@ diff -ruN a/rtl/sdir_bank.sv b/rtl/sdir_bank.sv
  
    assign tracker_alloc_valid = r_success;
    assign tracker_alloc_index = tracker_first_free;
-@@ -897,7 +914,7 @@
+@@ -916,7 +933,7 @@
    assign tracker_alloc_grant = r_grant;
    assign tracker_alloc_error = r_error;
    assign tracker_alloc_broadcast = r_broadcast;
@@ -90,7 +90,7 @@ diff -ruN a/rtl/sdir_bank.sv b/rtl/sdir_bank.sv
    assign tracker_alloc_sharing = r_sharing;
    assign tracker_alloc_set = r_line[7:0];
    assign tracker_alloc_way = r_way;
-@@ -909,7 +926,7 @@
+@@ -928,7 +945,7 @@
      result_item[5:2] = {BANK_ID, tracker_first_free};
      if (snooped) begin
        result_item[1:0] = RESULT_SNOOP;
@@ -117,7 +117,7 @@ diff -ruN a/rtl/sdir_core.sv b/rtl/sdir_core.sv
  );
  
    localparam int LOCAL_ENTRIES = PFT_ENTRIES / BANKS;
-@@ -238,6 +244,12 @@
+@@ -239,6 +245,12 @@
      .push_tag       (push_tag)
    );
  
@@ -130,7 +130,7 @@ diff -ruN a/rtl/sdir_core.sv b/rtl/sdir_core.sv
    for (genvar b = 0; b < BANKS; b++) begin : bank
      logic [7:0] bank_tracker_set [TRACKER_LOCAL];
      logic [1:0] bank_tracker_way [TRACKER_LOCAL];
-@@ -323,7 +335,10 @@
+@@ -332,7 +344,10 @@
        .spill_line              (bank_spill_line[b]),
        .spill_state             (bank_spill_state[b]),
        .spill_sharers           (bank_spill_sharers[b]),
