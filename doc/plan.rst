@@ -778,6 +778,11 @@ issue          issue and replay rules of the banks: a miss looked up while held
                completions fill all but one result-queue place, an install into
                the one way of its set that no tracker entry names, a parked
                request's wait index, and a replay staged behind an install
+fairness       every request and host snoop answered within a bound under
+               contention: both request ports and the host on one bank, a
+               ReadShared among host snoops of its line, requests and host
+               snoops that load one set in broadcast, and a ReadUnique of a line
+               whose host response waits 3,000 cycles for a credit
 =============  ==================================================================
 
 Sign-off

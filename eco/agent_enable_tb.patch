@@ -52,7 +52,7 @@ diff -ruN a/tb/sdir_ref_pkg.sv b/tb/sdir_ref_pkg.sv
 diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
 --- a/tb/sdir_tb.sv
 +++ b/tb/sdir_tb.sv
-@@ -166,6 +166,26 @@
+@@ -167,6 +167,26 @@
    int write_latency_max = 20;
    bit read_hold = 1'b0;
    bit read_reorder = 1'b1;
@@ -79,7 +79,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
  
    // edge counters
    longint dir_edge = 0;
-@@ -612,6 +632,13 @@
+@@ -621,6 +641,13 @@
        probe_armed = 1'b0;
      end
      if (snoop.targets == '0) fail($sformatf("filtered snoop of line %010h with no target", line));
@@ -93,7 +93,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
      if (pending_on_line(line) == 0) begin
        fail($sformatf("filtered snoop of line %010h with no transaction on it", line));
        return;
-@@ -666,7 +693,7 @@
+@@ -675,7 +702,7 @@
      if (!line_active.exists(line)) return;
      line_active[line].holders = holders_of(line);
      for (int agent = 0; agent < AGENTS; agent++) begin
@@ -102,7 +102,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
          logic [2:0] state = cache_state(line, agent);
          pending_response_t pending;
          snoop_response_t response;
-@@ -1157,6 +1184,34 @@
+@@ -1184,6 +1211,34 @@
      mem_rvalid <= 1'b0;
    endfunction
  
@@ -137,7 +137,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
    // directory clock domain
  
    bit snp_hold = 1'b0;
-@@ -1209,6 +1264,9 @@
+@@ -1237,6 +1292,9 @@
      workload_on = 1'b0;
      probe_armed = 1'b0;
      node_id = '0;
@@ -147,7 +147,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
      memory_reset();
      acc0_req_valid <= 1'b0;
      acc1_req_valid <= 1'b0;
-@@ -1251,7 +1309,7 @@
+@@ -1280,7 +1338,7 @@
    function automatic void host_drive();
      host_rxsnpflitv <= 1'b0;
      host_rxsnpflit <= noise(SNP_FLIT_BITS);
@@ -156,7 +156,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
        host_rxlinkactivereq <= 1'b1;
        rx_req_low_edges = 0;
      end else begin
-@@ -1356,10 +1414,10 @@
+@@ -1387,10 +1445,10 @@
        if (!request_busy[port]) begin
          request_t request;
          bit have = 1'b0;
@@ -169,11 +169,12 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
            have = workload_request(port, request);
          end
          if (have) begin
-@@ -1409,11 +1467,12 @@
+@@ -1440,12 +1498,13 @@
        if (dir_high_edges >= 3) check_known_outputs();
        host_link_sample();
        outputs_step();
 +      enable_settle_step();
+       bound_step();
        memory_step();
        requests_step();
        answers_step();
@@ -183,7 +184,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
        acc0_cmp_ready <= !completion_hold[0] && !chance(completion_ready_stall);
        acc1_cmp_ready <= !completion_hold[1] && !chance(completion_ready_stall);
      end
-@@ -1487,6 +1546,7 @@
+@@ -1519,6 +1578,7 @@
          if (!out.error && sent.write && out.data != sent.data)
            fail($sformatf("ring write response carries %08h, written %08h", out.data, sent.data));
          ring_results.push_back('{out, ring_edge});
@@ -191,7 +192,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
          ring_access_open = 1'b0;
        end
      end
-@@ -1680,7 +1740,7 @@
+@@ -1712,7 +1772,7 @@
      int agent = pick(0, AGENTS - 1);
      logic [3:0] opcode;
      for (int tries = 0; tries < AGENTS; tries++) begin
@@ -200,7 +201,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
          opcode = choose_opcode(line, agent);
          if (!reserved_allowed && opcode_reserved(opcode)) opcode = REQ_READ_SHARED;
          queue_request(pick(0, 1), opcode, agent, line);
-@@ -2464,7 +2524,7 @@
+@@ -2496,7 +2556,7 @@
        reg_expect(REG_ECC_UE0 + 7'(bank), 32'hffff_ffff, 32'h0, "ECC_UE reset value");
      end
      reg_expect(REG_INJECT, 32'hffff_ffff, 32'h0, "INJECT reset value");
@@ -209,8 +210,8 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
      reg_expect(7'h7f, 32'hffff_ffff, 32'h0, "unused address");
  
      // field widths
-@@ -3343,6 +3403,622 @@
-     issue_replay_after_install();
+@@ -3593,6 +3653,622 @@
+     response_delay_max = 0;
    endtask
  
 +  // agent enable
@@ -832,15 +833,15 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
    // top sequence
  
    initial begin
-@@ -3365,6 +4041,7 @@
+@@ -3615,6 +4291,7 @@
        end
      end
      foreach (test_list[test]) if (test_list[test] == "review") watchdog_ns = 120000.0;
 +    foreach (test_list[test]) if (test_list[test] inside {"enable_targets", "enable_empty", "enable_write_wait", "enable_reset_dir", "enable_reset_ring"}) watchdog_ns += 100000.0;
+     foreach (test_list[test]) if (test_list[test] == "fairness") watchdog_ns += 60000.0;
      if (test_name == "ecc") watchdog_ns = 400000.0;
  
-     fork
-@@ -3424,6 +4101,12 @@
+@@ -3675,6 +4352,12 @@
        "link": run_link();
        "random": run_random();
        "issue": run_issue();
@@ -850,6 +851,6 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
 +      "enable_write_wait": run_enable_case(3);
 +      "enable_reset_dir": run_enable_case(4);
 +      "enable_reset_ring": run_enable_case(5);
+       "fairness": run_fairness();
        default: fail($sformatf("unknown test %s", test_list[test]));
      endcase
- 

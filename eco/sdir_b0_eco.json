@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=review,latency,issue",
-      "+test=races,enable_targets",
+      "+test=races,enable_targets,fairness",
       "+test=pft_full,enable_empty",
       "+test=spill_fill",
       "+test=ecc",
