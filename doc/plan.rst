@@ -273,10 +273,13 @@ A request from any port is registered at its pin and compared in the arrival
 stage against the PFT lines of its bank. The compare tags the request with the
 matching PFT entry, or with none, and the request is written into its bank's
 in-order queue. The arrival stage takes at most one request for each bank in a
-cycle. Among the ports that present a request to one bank, a port that was
-refused in the previous cycle goes first, and otherwise the order is host
-snoop, ``acc0``, ``acc1``. A port is refused while its bank queue is full or
-another port wins the bank.
+cycle. A port is refused while its bank queue is full or another port wins the
+bank. Among the ports that present a request to one bank, a refused port goes
+ahead of one that has not been refused, and of two refused ports the one that
+was refused first goes first. Ports first refused in the same cycle, and ports
+not yet refused, take the order host snoop, ``acc0``, ``acc1``. A request that
+is presented therefore enters its bank queue within three openings of that
+queue.
 
 =====  ==========  ==========================================================
 Cycle  Stage       Work
@@ -294,12 +297,13 @@ Cycle  Stage       Work
 A snoop hit on an idle bank takes 6 cycles of the 7 allowed, which leaves one
 stage for wire delay across the block if it is needed. Each bank has a result
 queue of 4 entries in front of the four output ports (filtered snoop, the two
-completion ports and the host response). Each output port has one register
-and chooses round-robin among the four result queues and, for the completion
-and response ports, the tracker. The choice is made without the pin's ready,
-which only enables the register load and the pop of the chosen entry. The
-ready therefore passes through a few gates only, and no skid register is
-needed.
+completion ports and the host response). Each output port has one register and
+chooses round-robin among the four result queues and, for the completion and
+response ports, the tracker. The tracker offers one completion or response at a
+time and takes its entries in turn, starting after the entry whose completion
+or response it sent last. The choice is made without the pin's ready, which
+only enables the register load and the pop of the chosen entry. The ready
+therefore passes through a few gates only, and no skid register is needed.
 
 The pending-fill table and the tracker are divided among the banks. Each bank
 has PFT_ENTRIES/4 PFT lines, 16 request slots and 4 tracker entries of its
@@ -320,9 +324,12 @@ or a write (one way written). The arbiter takes, in order:
 #. the head of the bank queue.
 
 An install is the first replay of a filled PFT entry. The PFT stages filled
-entries ahead of the other ready entries into the replay register. An install
-is issued only while no other install is in the lookup or result stage and the
-bank's spill register is empty.
+entries ahead of the other ready entries into the replay register, and within
+each group the oldest entry first. An entry's age counts from its allocation
+and starts again after each successful replay that leaves it live, so the lines
+that wait in one bank are replayed in turn. An install is issued only while no
+other install is in the lookup or result stage and the bank's spill register is
+empty.
 
 A head that is tagged with a live PFT entry is appended to that entry's slot
 list without an SRAM access. An append is allowed only while no lookup of the
@@ -387,23 +394,34 @@ taken from the arbiter path into the SRAM.
 Busy lines
 ----------
 
-Every transaction holds a tracker entry of its bank from its result stage
-until it is finished, including a transaction that sends no snoop. It is
-finished when its completion or host response has been accepted at the pin,
-every agent that it snooped has answered and its sharer correction, if any, has
-been written. The line is busy for that time. The tracker entry holds the set
-and way, and a lookup is busy when a valid entry of its bank names the same set
-and the way that it hits. A lookup that hits a busy line, or that has the same
-line as the request in the result stage ahead of it, parks in the PFT on a new
-or joined slot list and waits for that tracker entry to free.
+Every transaction holds a tracker entry of its bank from its result stage until
+it is finished, including a transaction that sends no snoop. It is finished
+when its completion or host response has been accepted at the pin, every agent
+that it snooped has answered and its sharer correction, if any, has been
+written. The line is busy for that time. The tracker entry holds the set and
+way, and a lookup is busy when a valid entry of its bank names the same set and
+a way whose tag is the lookup's line, whatever that way's state. A way that a
+valid entry names is never a victim, so it keeps the line's tag until the
+transaction is finished. This holds also for a line installed with no holder,
+whose way is written in state I with the dirty bit clear and so no longer hits.
+A lookup that finds its line busy, or that has the same line as the request in
+the result stage ahead of it, parks in the PFT on a new or joined slot list and
+waits for that tracker entry to free.
 
 This serializes transactions on a line. An agent is never snooped for a line
 whose completion it has not yet received, and a later requester never takes
 ownership while an earlier one is still invalidating.
 
 In broadcast mode no way is read, so a lookup served in broadcast, and a
-tracker entry allocated in broadcast, compare by set only. Two lines of one set
-then wait for each other, which costs throughput but not order.
+tracker entry allocated in broadcast, compare by set only, and two lines of one
+set wait for each other. The PFT keeps that wait in order. A head looked up in
+broadcast is also busy while any live PFT entry of its bank holds a line of the
+same set, and a replay is busy while an older one does (see `Bank arbitration`_
+for the age of an entry). Such a lookup parks until a tracker entry of its bank
+frees. When the set becomes free, only the oldest entry of the set can take it,
+and after its replay that entry becomes the youngest. A parked line therefore
+waits for the transactions that already hold its set and for at most one
+transaction of each line parked before it.
 
 Misses, fills and replays
 -------------------------
@@ -433,12 +451,14 @@ A PFT entry that waits on a busy line does not pin a way. If its line is
 evicted meanwhile, its replay misses and the entry is fetched from DRAM again.
 
 Fill requests leave the PFT from a fill request register, a cycle or more after
-the miss, rotating over the banks. A fill request is held while any bank has a
-victim between its install and its acceptance by the spill queue. The spill
-and fill engine then passes it only when every spill that it accepted before
-the fill request has its write response. These two rules form the spill fence,
-which keeps DRAM reads behind older updates of the same byte. The AXI read ID
-is the PFT entry number.
+the miss, rotating over the banks and taking the oldest entry of a bank first.
+A bank keeps its turn through a cycle in which its PFT reads a slot for the
+replay register. A fill request is held while any bank has a victim between its
+install and its acceptance by the spill queue. The spill and fill engine then
+passes it only when every spill that it accepted before the fill request has
+its write response. These two rules form the spill fence, which keeps DRAM
+reads behind older updates of the same byte. The AXI read ID is the PFT entry
+number.
 
 When the fill returns, the bank installs the entry. The install is a lookup of
 the set that chooses a victim in the lookup stage and writes the new entry,
@@ -778,6 +798,11 @@ issue          issue and replay rules of the banks: a miss looked up while held
                completions fill all but one result-queue place, an install into
                the one way of its set that no tracker entry names, a parked
                request's wait index, and a replay staged behind an install
+fairness       every request and host snoop answered within a bound under
+               contention: both request ports and the host on one bank, a
+               ReadShared among host snoops of its line, requests and host
+               snoops that load one set in broadcast, and a ReadUnique of a line
+               whose host response waits 3,000 cycles for a credit
 =============  ==================================================================
 
 Sign-off
