@@ -390,3 +390,65 @@ ECO level's design description, and the model cases are run by ``make model``.
        that sets it.
      - ``sdir_agent_enable.m``
      - fixed
+
+Liveness of the released RTL
+----------------------------
+
+Three faults of the released RTL broke the interface's rule that every
+accepted request and host snoop is answered while the agents answer and the
+outputs are accepted, or its line rule (findings 32 to 34). Each was shown at
+the pins of the released RTL and of the ECO revision, and each is fixed in the
+RTL, with the rule as built in the plan (Pipeline, Busy lines). The cases are
+in the ``fairness`` run, which fails on the released RTL and passes since the
+fix. Finding 35 is a gap of sign-off's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 6 30 19 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 32
+     - A port whose bank queue stays full is refused for ever. Among refused
+       ports the arrival stage chose host, acc0, acc1 in a fixed order, so
+       with acc0 and the host presenting to bank 1 in every cycle, acc1 did
+       not enter in 6,000 cycles.
+     - high
+     - A refused port goes ahead of one not yet refused, and of two refused
+       ports the one refused first goes first.
+     - ``fairness`` cases A, B and C
+     - fixed
+   * - 33
+     - In broadcast mode a parked request loses every retry to other lines
+       of its set: all parked entries of the set became ready when a tracker
+       entry freed, the lowest-numbered was staged first, and a new head of
+       the bank queue could take the set ahead of them.
+     - high
+     - The PFT keeps an age order of its entries. Replays and fill requests
+       go oldest first, and in broadcast a lookup waits behind every older
+       parked line of its set.
+     - ``fairness`` case D
+     - fixed
+   * - 34
+     - A host response held for a credit does not hold its line. The install
+       of a line with no holder leaves its way in state I, which no later
+       lookup matched, so a ReadUnique fetched the line into another way and
+       completed before the response left.
+     - high
+     - A lookup is busy when a valid tracker entry of its set names a way
+       that holds its tag, whatever the state.
+     - ``fairness`` case E
+     - fixed
+   * - 35
+     - No sign-off mode timed ``scan_en``: the functional mode holds it at 0
+       and the shift mode held it at 1.
+     - medium
+     - The shift mode leaves it free with the tester's input delays on both
+       shift clocks.
+     - sign-off ``slack`` in ``shift``; the bound between the clocks is
+       listed in ``signoff/pending``
+     - open: the 10 ns bound exceeds the specification's 1 ns limit
