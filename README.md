@@ -15,11 +15,12 @@ The routed A0 of run 31 (`make images`; B0 in
 `runs/images/layout_b0_run31.png`, the routed wires in
 `runs/images/routed_a0_run29.png`, which run 31 repeats).
 
-The RTL was frozen at commit a2b4578 and changed twice since: at commit
+The RTL was frozen at commit a2b4578 and changed three times since: at commit
 a92ab56, for a review finding (a fill with a DRAM parity or AXI read error
-now poisons the directory, `doc/design_review.rst`, finding 19), and at
+now poisons the directory, `doc/design_review.rst`, finding 19), at
 commit 60c940f, where each bank tags ports from its own pending lines (the
-cross-bank arc of A0's worst paths, run 22). Release 1.0, commit a2877ca,
+cross-bank arc of A0's worst paths, run 22), and at commit 2cb2fc0 for three
+liveness faults (findings 32 to 34). Release 1.0, commit a2877ca,
 reports `make signoff` of commit a2877ca (run 18).
 
 Release 1.1 is commit f04d88e, with the flow of commit a6bbc79: `make signoff` of a
@@ -33,6 +34,15 @@ empty `build/` (run 37) built A0, B0 and the agent-enable ECO of B0 from the
 sources and ended SIGNOFF PASS at all three levels, each with its recorded
 figures compared, and `signoff run --release` of each level on its databases
 passed too. A0 and B0 are release 1.1's layouts byte for byte.
+
+The liveness repairs of commit 2cb2fc0 and the shift mode's timing of
+`scan_en` (finding 35) came after release 1.2 and are not laid out yet. Every
+layout figure in this file is of release 1.2's RTL. `make signoff` of the
+current commit builds all three levels anew, A0 and B0 from the repaired RTL
+and the ECO on the new B0, and records their figures in `runs/signoff.csv`,
+which holds none until then. On the bench the repaired RTL keeps 2 lookups a
+cycle on bank-spread traffic and the 6-cycle snoop hit, with 1.595 lookups a
+cycle on random banks and 1.79 with 5% misses; it adds 67 flip-flops.
 
 ## RTL freeze
 
