@@ -464,8 +464,9 @@ When the fill returns, the bank installs the entry. The install is a lookup of
 the set that chooses a victim in the lookup stage and writes the new entry,
 with the first waiting request applied, through the write-back register. The
 victim is the lowest-numbered invalid way that no transaction pins, if there
-is one, and otherwise the next way in round-robin order. A way is never chosen while a tracker entry of the bank
-names it, or while the lookup in the result stage serves it. A victim that is
+is one, and otherwise the next way in round-robin order. A way is never chosen
+while a tracker entry of the bank names it, or while the lookup in the result
+stage serves it. A victim that is
 marked dirty, in state I or not, goes into the bank's one-entry spill
 register, and from there to the spill queue, lowest bank first. An install
 waits only while that register is full. The rest of the slot list is then
