@@ -42,7 +42,11 @@ current commit builds all three levels anew, A0 and B0 from the repaired RTL
 and the ECO on the new B0, and records their figures in `runs/signoff.csv`,
 which holds none until then. On the bench the repaired RTL keeps 2 lookups a
 cycle on bank-spread traffic and the 6-cycle snoop hit, with 1.595 lookups a
-cycle on random banks and 1.79 with 5% misses; it adds 67 flip-flops.
+cycle on random banks and 1.79 with 5% misses; it adds 67 flip-flops. Its
+S is 10,117.3 um2 (the floorplan stage of CI's placement of commit 2e0b322),
+48.7% of A0's core less the macros and 53.9% of B0's, on the outline fixed at
+RTL freeze. `check-floorplan` holds that outline to the frozen S at 48% and
+the current S to 55%.
 
 ## RTL freeze
 
