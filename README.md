@@ -346,11 +346,9 @@ Known weaknesses:
   The scripts that build the reference are the project's own. A fault in them
   would change what equivalence compares against. Gate simulation of the bench
   on the reference passes (run 35).
-- CI takes longer than the aim of 20 minutes: a clean clone with an empty
-  HOME passed `.ci/run` in 27 minutes at commit a143210 (1,618 s) and in
-  57 minutes at commit 240637c, at the lowest priority beside the global and
-  detailed routes of run 26. With the ECO's bench added and the checks after
-  placement run side by side, a clean clone passed in 32 minutes at commit
-  e88510e beside an ECO route and a sign-off run; from the steps' CPU times an
-  idle machine needs about 23 minutes, since the locked A0 flow from synthesis
-  to placement alone takes about 20.5 (`signoff/pending`).
+- CI meets its aim of 20 minutes only on the current machine: a clean clone
+  with an empty HOME passed `.ci/run` in 17 min 17 s at commit 442a692, with
+  no other heavy job running. On the earlier machine it took 27 minutes idle
+  (commit a143210) and 32 minutes beside an ECO route and a sign-off run
+  (commit e88510e), since the locked A0 flow from synthesis to placement alone
+  took about 20.5 minutes there.
