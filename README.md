@@ -346,6 +346,15 @@ Known weaknesses:
   The scripts that build the reference are the project's own. A fault in them
   would change what equivalence compares against. Gate simulation of the bench
   on the reference passes (run 35).
+- The repaired RTL bounds every wait, but not tightly. In broadcast a line
+  parked behind busy lines of its set waited up to 1,027 cycles in the
+  `fairness` run, against that case's bound of 2,000. A lookup parked behind an
+  older line of its set wakes on any tracker free of its bank, so some replays
+  are wasted. The tracker offers one completion or host response at a time, so
+  a host response that waits for a credit holds up the tracker's completions
+  to both request ports, which the liveness rule allows since an output is
+  then not accepted. The timing of the new terms is not yet judged by any
+  flow run.
 - CI meets its aim of 20 minutes only on the current machine: a clean clone
   with an empty HOME passed `.ci/run` in 17 min 17 s at commit 442a692, with
   no other heavy job running. On the earlier machine it took 27 minutes idle
