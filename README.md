@@ -355,6 +355,13 @@ Known weaknesses:
   to both request ports, which the liveness rule allows since an output is
   then not accepted. The timing of the new terms is not yet judged by any
   flow run.
+- The `fairness` run bounds only transactions that were accepted: a port whose
+  ready stays low before anything is accepted is not flagged, since the
+  specification sets no bound on acceptance. Its traffic always uses seed 1.
+  On the released RTL, case E also fails for a ReadUnique from 37 up to 1,500
+  cycles after the snoop, and the full run stops on case D's errors before
+  cases A, B and E report, so those three show their failures only when run
+  alone (`+case=N`).
 - CI meets its aim of 20 minutes only on the current machine: a clean clone
   with an empty HOME passed `.ci/run` in 17 min 17 s at commit 442a692, with
   no other heavy job running. On the earlier machine it took 27 minutes idle
