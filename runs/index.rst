@@ -143,3 +143,7 @@ Records:
 - ``037-release-1.2.rst``: ``make signoff`` of commit 7f5e48a in a clean
   checkout, A0, B0 and the ECO signed off in one run, the release checks, and
   the shift-mode timing of ``scan_en`` tried on its databases
+- ``038-repaired-rtl-layout-missed.rst``: ``make signoff`` of commit 2d69e3e,
+  the repaired RTL laid out with release 1.2's flow: the timing ECO's port-name
+  fault, and setup missed at A0 (-34.3 ps) and B0 (-16.7 ps) on port paths,
+  with no sign-off run
