@@ -147,3 +147,7 @@ Records:
   the repaired RTL laid out with release 1.2's flow: the timing ECO's port-name
   fault, and setup missed at A0 (-34.3 ps) and B0 (-16.7 ps) on port paths,
   with no sign-off run
+- ``039-repaired-rtl-port-margin.rst``: ``make signoff`` of commit 194a6cf,
+  the repaired RTL with the port margin before the tree: A0 signed off but for
+  the pending ``sdc`` limit, with its figures recorded; B0 missed setup by
+  13.5 ps on one endpoint; the ECO of the new B0 edited, its route rerun
