@@ -36,17 +36,29 @@ figures compared, and `signoff run --release` of each level on its databases
 passed too. A0 and B0 are release 1.1's layouts byte for byte.
 
 The liveness repairs of commit 2cb2fc0 and the shift mode's timing of
-`scan_en` (finding 35) came after release 1.2 and are not laid out yet. Every
-layout figure in this file is of release 1.2's RTL. `make signoff` of the
-current commit builds all three levels anew, A0 and B0 from the repaired RTL
-and the ECO on the new B0, and records their figures in `runs/signoff.csv`,
-which holds none until then. On the bench the repaired RTL keeps 2 lookups a
-cycle on bank-spread traffic and the 6-cycle snoop hit, with 1.595 lookups a
-cycle on random banks and 1.79 with 5% misses; it adds 67 flip-flops. Its
-S is 10,117.3 um2 (the floorplan stage of CI's placement of commit 2e0b322),
-48.7% of A0's core less the macros and 53.9% of B0's, on the outline fixed at
-RTL freeze. `check-floorplan` holds that outline to the frozen S at 48% and
-the current S to 55%.
+`scan_en` (finding 35) came after release 1.2. `make signoff` of commit
+194a6cf (run 39), which adds a 50 ps port margin to placement before the
+clock tree (run 38 gives the cause), built A0 and B0 anew from the repaired
+RTL:
+
+- A0 ends `SIGNOFF OPEN sdir: 27 passed; open: sdc`, the one open item being
+  the shift mode's 10 ns bound on `scan_en` in `signoff/pending`. Setup
+  +4.71 ps and hold +2.81 ps at sign-off; its figures are recorded in
+  `runs/signoff.csv`.
+- B0 misses setup by 13.5 ps on one endpoint in the flow's final report
+  (`core.tracker.final_pending[11]` into host output stage 3). It is not
+  signed off, and neither is the agent-enable ECO on it, whose edit served the
+  new B0 unchanged. `runs/signoff.csv` has no rows for either yet.
+
+So no revision of the repaired RTL is delivered yet: release 1.2 (commit
+7f5e48a) stays the delivered one, and the Targets table and the ECO figures
+below are of release 1.2's RTL unless they name run 39. On the bench the
+repaired RTL keeps 2 lookups a cycle on bank-spread traffic and the 6-cycle
+snoop hit, with 1.595 lookups a cycle on random banks and 1.79 with 5% misses;
+it adds 67 flip-flops. Its S is 10,117.3 um2, 48.70% of A0's core less the
+macros and 53.9% of B0's, on the outline fixed at RTL freeze (run 39's
+floorplan check). `check-floorplan` holds that outline to the frozen S at 48%
+and the current S to 55%.
 
 ## RTL freeze
 
@@ -353,8 +365,18 @@ Known weaknesses:
   are wasted. The tracker offers one completion or host response at a time, so
   a host response that waits for a credit holds up the tracker's completions
   to both request ports, which the liveness rule allows since an output is
-  then not accepted. The timing of the new terms is not yet judged by any
-  flow run.
+  then not accepted.
+- Before the clock tree the flow adds 50 ps to the host, accelerator and
+  memory port budgets (`sdir_port_margin`), a figure from one path of run
+  38's A0, where the tree's derate cost a port path 60 ps. A port path into a
+  clock gate loses more, since a gate's clock pin arrives earlier than the
+  registers' (272 against 462 ps in run 38). With the margin A0's global route
+  went from -54.9 to -6.4 ps, but B0's from -21.3 to -44.8 ps, and the
+  acc1_cmp_ready paths stay A0's worst at sign-off (+4.71 ps).
+- B0 of the repaired RTL misses setup by 13.5 ps (run 39). Its global-route
+  repair rounds each met or nearly met in their own count and lost 20 to
+  110 ps in the incremental reroute, and the timing ECO's sizing read +20.0 ps
+  where the routed result read -13.5 ps.
 - The `fairness` run bounds only transactions that were accepted: a port whose
   ready stays low before anything is accepted is not flagged, since the
   specification sets no bound on acceptance. Its traffic always uses seed 1.
