@@ -24,7 +24,7 @@ Every check passed but ``sdc``, whose one failing item is the shift mode's
 crossings, routing, DRC, LVS, power, IR drop, slack in both modes at every
 corner, clock slew and port-register skew all passed.
 
-B0: setup missed by one endpoint
+B0: setup missed on one endpoint
 --------------------------------
 
 B0's flow ended at -13.5 ps of setup at SS on one endpoint (TNS -13.5 ps, the
@@ -65,19 +65,19 @@ and lost again in the incremental reroute (-66.8, -69.8, -62.8 ps), so the
 stage kept round 1. That is the weakness of the repair rounds that the README
 lists.
 
-==========================================  ==============  ==============
-Figure                                      A0 (sign-off)   B0 (flow)
-==========================================  ==============  ==============
-Setup slack, ``func`` at SS                 +4.71 ps        -13.5 ps
-TNS                                         0               -13.5 ps
-Hold slack, worst (FF)                      +2.81 ps        +3.1 ps
-Clock slew at TT, worst                     28.5 ps
+==========================================  ==============  =====================================
+Figure                                      A0 (sign-off)   B0 (sign-off, or as named)
+==========================================  ==============  =====================================
+Setup slack, ``func`` at SS                 +4.71 ps        -13.53 ps (flow's final report -13.5)
+TNS                                         0               -13.5 ps (flow's final report)
+Hold slack, worst (FF)                      +2.81 ps        +2.90 ps
+Clock slew at TT, worst                     28.5 ps         not read
 Port registers from the mean at SS          36.2 ps         33.4 ps (``port-skew``)
-Static IR drop, VDD and VSS                 1.01%, 1.41%
-Power, workload at TT                       138.86 mW
-Routed wire                                 773,996 um
-Cells after synthesis (sign-off ``size``)   62,417
-==========================================  ==============  ==============
+Static IR drop, VDD and VSS                 1.01%, 1.41%    not read
+Power, workload at TT                       138.86 mW       138.6 mW
+Routed wire                                 773,996 um      796,890 um
+Cells after synthesis (sign-off ``size``)   62,417          the same netlist
+==========================================  ==============  =====================================
 
 A0's worst setup path is ``acc1_cmp_ready`` into
 ``core.results.read_pointer[6]``, as in run 38, and its worst hold path
@@ -102,9 +102,26 @@ bank 0, then on one of the PFT), so its last pass routed every signal net
 again. That route, the ECO's sign-off and ``make eco-checks`` had not ended
 when this record was written.
 
-B0's sign-off run (``--only`` none, without ``--record``, in its own folder)
-was started by hand on B0's final database beside the ECO route, since the
-Makefile holds it back until the ECO is routed.
+B0's sign-off run
+-----------------
+
+B0's whole sign-off run, without ``--record`` and in a folder of its own, was
+started by hand on B0's final database beside the ECO route, since the
+Makefile holds it back until the ECO is routed; the Makefile's own run of it
+was then stopped. It confirms the flow's figure:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 385 s
+   OPEN  sdc          22 of 23 items passed, 1097 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for sdir_b0: run once with --record, and commit it
+   SIGNOFF FAIL sdir_b0 (not signed off): 27 passed; failed: slack, record; open: sdc; not applicable: antenna, rebuilt, levels, faults
+
+Setup -13.532 ps at SS, hold +2.898 ps; power 138.6 mW on the workload,
+796,890 um of routed wire. The record check fails since B0's figures are not
+recorded, which is left so until B0 is signed off. Every other check but the
+pending ``sdc`` item passed, the frozen comparison with A0 among them.
 
 Layout
 ------
