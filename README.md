@@ -45,10 +45,11 @@ RTL:
   the shift mode's 10 ns bound on `scan_en` in `signoff/pending`. Setup
   +4.71 ps and hold +2.81 ps at sign-off; its figures are recorded in
   `runs/signoff.csv`.
-- B0 misses setup by 13.5 ps on one endpoint in the flow's final report
-  (`core.tracker.final_pending[11]` into host output stage 3). It is not
-  signed off, and neither is the agent-enable ECO on it, whose edit served the
-  new B0 unchanged. `runs/signoff.csv` has no rows for either yet.
+- B0 ends `SIGNOFF FAIL` on slack: setup -13.53 ps at SS on one endpoint
+  (`core.tracker.final_pending[11]` into host output stage 3), hold +2.90 ps,
+  every other check passing but the pending `sdc` item and the record check,
+  for which B0 has no rows yet. The agent-enable ECO was edited and routed on
+  the new B0, whose edit scripts served it unchanged, but is not signed off.
 
 So no revision of the repaired RTL is delivered yet: release 1.2 (commit
 7f5e48a) stays the delivered one, and the Targets table and the ECO figures
