@@ -99,8 +99,12 @@ the released gates on 24,729 compare points (68,652 cells), and
 ``eco/agent_enable_edit.tcl`` added 491 cells and removed none (290 s). The
 ECO's detailed route stopped twice on DRT-1231 (pin access on a register of
 bank 0, then on one of the PFT), so its last pass routed every signal net
-again. That route, the ECO's sign-off and ``make eco-checks`` had not ended
-when this record was written.
+again (3,549 s). After that route the ECO's final report read setup
+-75.3 ps at SS, TNS -12,011 ps and hold -7.3 ps; the worst paths start at
+``core.init_busy`` and end at bank 1's SRAM inputs, which the ECO's new logic
+drives. Run 33's ECO, whose route needed no full pass, read +0.9 ps. The ECO's
+sign-off run and ``make eco-checks`` were stopped before they ended, since the
+ECO stands on a B0 that misses setup and itself misses by far more.
 
 B0's sign-off run
 -----------------
