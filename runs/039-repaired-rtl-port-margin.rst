@@ -101,8 +101,8 @@ ECO's detailed route stopped twice on DRT-1231 (pin access on a register of
 bank 0, then on one of the PFT), so its last pass routed every signal net
 again (3,549 s). After that route the ECO's final report read setup
 -75.3 ps at SS, TNS -12,011 ps and hold -7.3 ps; the worst paths start at
-``core.init_busy`` and end at bank 1's SRAM inputs, which the ECO's new logic
-drives. Run 33's ECO, whose route needed no full pass, read +0.9 ps. The ECO's
+``core.init_busy`` and end at bank 1's SRAM inputs. Release 1.2's ECO, whose
+route needed no full pass, had +0.9 ps at sign-off (run 37). The ECO's
 sign-off run and ``make eco-checks`` were stopped before they ended, since the
 ECO stands on a B0 that misses setup and itself misses by far more.
 
