@@ -133,8 +133,13 @@ Resets
 Each domain has an active-low reset, ``dir_rst_n`` and ``ring_rst_n``. A reset
 is asserted asynchronously and released through a reset synchronizer in its
 own domain. Flip-flops behind the synchronizer use synchronous reset, because
-the ASAP7 scan flip-flops have no asynchronous reset. Only the two stages of
-each reset synchronizer are reset asynchronously. Every ready, credit, valid
+the ASAP7 scan flip-flops have no asynchronous reset. The exceptions are the two
+stages of each reset synchronizer and the handshake flip-flops that the other
+domain reads (``access_request`` and the ring node's access state in
+``ring_clk``, ``access_acknowledge`` and ``directory_ready`` in ``dir_clk``).
+They are reset asynchronously from the synchronized reset, so that a reset
+asserted while its clock is stopped still clears them and the other domain
+stops taking accesses at once. Every ready, credit, valid
 and link output of a port is ANDed with its domain's synchronized reset, which
 falls together with the pin, so nothing is offered or accepted from the moment
 a reset is asserted.
