@@ -195,9 +195,9 @@ diff -ruN a/rtl/sdir_regs.sv b/rtl/sdir_regs.sv
 +  assign acknowledge_next = ~test_mode & ((access_now & ~write_agent_enable) | (agent_hold & agent_done & request_sync)
 +                                         | (acknowledge_q & request_sync));
  
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -106,6 +116,7 @@
+   // the ring node reads ready and acknowledge across the crossing, so a reset clears
+   // them at once, also while the directory clock is stopped
+@@ -108,6 +118,7 @@
    assign write_node_id = write_now & (access_address == REG_NODE_ID);
    assign write_err_log = write_now & (access_address == REG_ERR_LOG);
    assign write_inject = write_now & (access_address == REG_INJECT);
@@ -205,7 +205,7 @@ diff -ruN a/rtl/sdir_regs.sv b/rtl/sdir_regs.sv
  
    for (genvar bank = 0; bank < BANKS; bank++) begin : g_ecc_write
      assign write_ecc_ce[bank] = write_now & (access_address == REG_ECC_CE0 + 7'(bank));
-@@ -265,6 +276,34 @@
+@@ -267,6 +278,34 @@
      end
    end
  
@@ -240,7 +240,7 @@ diff -ruN a/rtl/sdir_regs.sv b/rtl/sdir_regs.sv
    // read data
    logic [31:0] read_value;
  
-@@ -280,6 +319,7 @@
+@@ -282,6 +321,7 @@
        REG_ERR_LINE_LO: read_value = log_line[31:0];
        REG_ERR_LINE_HI: read_value[7:0] = log_line[39:32];
        REG_INJECT: read_value[15:0] = {inject_bank, inject_bit1, inject_bit0, inject_double, inject_arm};
