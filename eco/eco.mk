@@ -168,8 +168,26 @@ $(SDIR_ECO_BUILD)/eco_route.odb: $(SDIR_ECO_BUILD)/eco_route.hash
 	$(call SDIR_ECO_RUN,eco_route,$(SDIR_ROOT)/flow/eco_route.tcl)
 	test -s $@
 
-$(SDIR_ECO_BUILD)/final.hash: $(SDIR_ECO_BUILD)/eco_route.odb sdir-force
-	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/eco_route.odb $(SDIR_ROOT)/flow/final.tcl $(SDIR_SETTINGS))
+# the flow's second timing round on the routed ECO
+$(SDIR_ECO_BUILD)/eco_2.hash: $(SDIR_ECO_BUILD)/eco_route.odb sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/eco_route.odb $(addprefix $(SDIR_ROOT)/flow/,eco_2.tcl eco.tcl extract.tcl \
+		wire_length.tcl useful_skew.tcl port_skew_repair.tcl) $(SDIR_SETTINGS))
+
+$(SDIR_ECO_BUILD)/eco_2.odb: $(SDIR_ECO_BUILD)/eco_2.hash
+	rm -f $@
+	$(call SDIR_ECO_RUN,eco_2,$(SDIR_ROOT)/flow/eco_2.tcl)
+	test -s $@
+
+$(SDIR_ECO_BUILD)/eco_2_route.hash: $(SDIR_ECO_BUILD)/eco_2.odb sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/eco_2.odb $(SDIR_ROOT)/flow/eco_2_route.tcl $(SDIR_ROOT)/flow/eco_route.tcl $(SDIR_SETTINGS))
+
+$(SDIR_ECO_BUILD)/eco_2_route.odb: $(SDIR_ECO_BUILD)/eco_2_route.hash
+	rm -f $@
+	$(call SDIR_ECO_RUN,eco_2_route,$(SDIR_ROOT)/flow/eco_2_route.tcl)
+	test -s $@
+
+$(SDIR_ECO_BUILD)/final.hash: $(SDIR_ECO_BUILD)/eco_2_route.odb sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/eco_2_route.odb $(SDIR_ROOT)/flow/final.tcl $(SDIR_SETTINGS))
 
 $(SDIR_ECO_BUILD)/final.odb: $(SDIR_ECO_BUILD)/final.hash
 	rm -f $@
