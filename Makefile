@@ -78,8 +78,9 @@ images: $(IMAGE_ODB)
 # A0 and B0 from the sources to GDS, side by side: B0 takes its pins from A0's
 # floorplan and its chain order from A0's stitched database, and places globally
 # while A0 does. The agent-enable ECO and its reference are synthesized beside
-# them. The ECO then edits B0's routed database beside A0's sign-off run, and B0's
-# and the ECO's sign-off runs follow. No more than two of the heavy jobs run at once:
+# them. The ECO then edits B0's routed database beside A0's sign-off run, B0's
+# sign-off run follows A0's, and the ECO's follows its route. No more than two of the
+# heavy jobs run at once:
 # a sign-off run takes up to 14 GB and the ECO route 13 GB, and with both sign-off
 # runs beside the ECO route the kernel killed the route on a 48 GB machine (run 36).
 # The project's own checks run on each routed database and netlist, with the B0 pin
@@ -107,12 +108,12 @@ signoff:
 	$(MAKE) $(SIGNOFF_B0) SDIR_DFT_ODB=$(CURDIR)/build/flow_b0/final.odb check-layout scan-shift reset-xsim || status=1
 	$(MAKE) $(SIGNOFF_B0) SDIR_B0_PINS_ODB=$(CURDIR)/build/flow_b0/final.odb check-b0-pins || status=1
 	$(MAKE) $(SIGNOFF_B0) port-skew clock-tree || status=1
-	wait $$eco || { tail -20 build/make_eco.log; exit 1; }
-	record=$$(grep -q '^sdir_b0,' runs/signoff.csv || echo --record)
-	signoff run signoff/sdir_b0.toml --out build/signoff/sdir_b0 -j $(SIGNOFF_THREADS) $$record > build/signoff_b0.log 2>&1 & b0=$$!
-	$(MAKE) eco-checks || status=1
 	wait $$a0 || status=1
 	tail -3 build/signoff_a0.log
+	record=$$(grep -q '^sdir_b0,' runs/signoff.csv || echo --record)
+	signoff run signoff/sdir_b0.toml --out build/signoff/sdir_b0 -j $(SIGNOFF_THREADS) $$record > build/signoff_b0.log 2>&1 & b0=$$!
+	wait $$eco || { tail -20 build/make_eco.log; exit 1; }
+	$(MAKE) eco-checks || status=1
 	record=$$(grep -q '^sdir_b0_eco,' runs/signoff.csv || echo --record)
 	signoff run signoff/sdir_b0_eco.toml --out build/signoff/sdir_b0_eco -j $(SIGNOFF_THREADS) $$record > build/signoff_b0_eco.log 2>&1 & eco=$$!
 	wait $$b0 || status=1

@@ -835,8 +835,8 @@ ECO of its signed-off database. A0 and B0 as released are rebuilt unchanged
 from the frozen sources, and the ECO is a patch of the RTL and testbench
 (``eco/*.patch``, applied by ``make eco-source`` to a copy under
 ``build/eco/src``) and a script on B0's routed database
-(``eco/agent_enable_edit.tcl``), followed by the frozen flow's ECO route and
-final stages. Its level is ``sdir_b0_eco`` (``signoff/sdir_b0_eco.toml``), with
+(``eco/agent_enable_edit.tcl``), followed by the flow's ECO route, its second
+timing round and its final stage. Its level is ``sdir_b0_eco`` (``signoff/sdir_b0_eco.toml``), with
 the same limits as A0 and B0.
 
 Insertion point
