@@ -151,3 +151,6 @@ Records:
   the repaired RTL with the port margin before the tree: A0 signed off but for
   the pending ``sdc`` limit, with its figures recorded; B0 missed setup by
   13.5 ps on one endpoint; the ECO of the new B0 edited, its route rerun
+- ``040-second-eco-round-on-b0.rst``: the second timing ECO round tried by
+  hand on run 39's routed B0: -13.5 ps went to -6.6 ps, with a rerouted net
+  on an unchanged path as the new worst
