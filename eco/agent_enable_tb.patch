@@ -52,7 +52,7 @@ diff -ruN a/tb/sdir_ref_pkg.sv b/tb/sdir_ref_pkg.sv
 diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
 --- a/tb/sdir_tb.sv
 +++ b/tb/sdir_tb.sv
-@@ -167,6 +167,26 @@
+@@ -171,6 +171,26 @@
    int write_latency_max = 20;
    bit read_hold = 1'b0;
    bit read_reorder = 1'b1;
@@ -79,7 +79,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
  
    // edge counters
    longint dir_edge = 0;
-@@ -621,6 +641,13 @@
+@@ -625,6 +645,13 @@
        probe_armed = 1'b0;
      end
      if (snoop.targets == '0) fail($sformatf("filtered snoop of line %010h with no target", line));
@@ -93,7 +93,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
      if (pending_on_line(line) == 0) begin
        fail($sformatf("filtered snoop of line %010h with no transaction on it", line));
        return;
-@@ -675,7 +702,7 @@
+@@ -679,7 +706,7 @@
      if (!line_active.exists(line)) return;
      line_active[line].holders = holders_of(line);
      for (int agent = 0; agent < AGENTS; agent++) begin
@@ -102,7 +102,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
          logic [2:0] state = cache_state(line, agent);
          pending_response_t pending;
          snoop_response_t response;
-@@ -1184,6 +1211,34 @@
+@@ -1188,6 +1215,34 @@
      mem_rvalid <= 1'b0;
    endfunction
  
@@ -137,7 +137,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
    // directory clock domain
  
    bit snp_hold = 1'b0;
-@@ -1237,6 +1292,9 @@
+@@ -1241,6 +1296,9 @@
      workload_on = 1'b0;
      probe_armed = 1'b0;
      node_id = '0;
@@ -147,7 +147,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
      memory_reset();
      acc0_req_valid <= 1'b0;
      acc1_req_valid <= 1'b0;
-@@ -1280,7 +1338,7 @@
+@@ -1284,7 +1342,7 @@
    function automatic void host_drive();
      host_rxsnpflitv <= 1'b0;
      host_rxsnpflit <= noise(SNP_FLIT_BITS);
@@ -156,7 +156,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
        host_rxlinkactivereq <= 1'b1;
        rx_req_low_edges = 0;
      end else begin
-@@ -1387,10 +1445,10 @@
+@@ -1391,10 +1449,10 @@
        if (!request_busy[port]) begin
          request_t request;
          bit have = 1'b0;
@@ -169,7 +169,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
            have = workload_request(port, request);
          end
          if (have) begin
-@@ -1440,12 +1498,13 @@
+@@ -1444,12 +1502,13 @@
        if (dir_high_edges >= 3) check_known_outputs();
        host_link_sample();
        outputs_step();
@@ -184,7 +184,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
        acc0_cmp_ready <= !completion_hold[0] && !chance(completion_ready_stall);
        acc1_cmp_ready <= !completion_hold[1] && !chance(completion_ready_stall);
      end
-@@ -1519,6 +1578,7 @@
+@@ -1523,6 +1582,7 @@
          if (!out.error && sent.write && out.data != sent.data)
            fail($sformatf("ring write response carries %08h, written %08h", out.data, sent.data));
          ring_results.push_back('{out, ring_edge});
@@ -192,7 +192,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
          ring_access_open = 1'b0;
        end
      end
-@@ -1712,7 +1772,7 @@
+@@ -1716,7 +1776,7 @@
      int agent = pick(0, AGENTS - 1);
      logic [3:0] opcode;
      for (int tries = 0; tries < AGENTS; tries++) begin
@@ -201,7 +201,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
          opcode = choose_opcode(line, agent);
          if (!reserved_allowed && opcode_reserved(opcode)) opcode = REQ_READ_SHARED;
          queue_request(pick(0, 1), opcode, agent, line);
-@@ -2496,7 +2556,7 @@
+@@ -2500,7 +2560,7 @@
        reg_expect(REG_ECC_UE0 + 7'(bank), 32'hffff_ffff, 32'h0, "ECC_UE reset value");
      end
      reg_expect(REG_INJECT, 32'hffff_ffff, 32'h0, "INJECT reset value");
@@ -210,7 +210,7 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
      reg_expect(7'h7f, 32'hffff_ffff, 32'h0, "unused address");
  
      // field widths
-@@ -3593,6 +3653,622 @@
+@@ -3697,6 +3757,622 @@
      response_delay_max = 0;
    endtask
  
@@ -833,15 +833,15 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
    // top sequence
  
    initial begin
-@@ -3615,6 +4291,7 @@
+@@ -3719,6 +4395,7 @@
        end
      end
      foreach (test_list[test]) if (test_list[test] == "review") watchdog_ns = 120000.0;
 +    foreach (test_list[test]) if (test_list[test] inside {"enable_targets", "enable_empty", "enable_write_wait", "enable_reset_dir", "enable_reset_ring"}) watchdog_ns += 100000.0;
      foreach (test_list[test]) if (test_list[test] == "fairness") watchdog_ns += 60000.0;
      if (test_name == "ecc") watchdog_ns = 400000.0;
- 
-@@ -3675,6 +4352,12 @@
+     foreach (test_list[test]) if (test_list[test] == "clock_stop") dir_clock_running = 1'b0;
+@@ -3781,6 +4458,12 @@
        "link": run_link();
        "random": run_random();
        "issue": run_issue();
@@ -852,5 +852,5 @@ diff -ruN a/tb/sdir_tb.sv b/tb/sdir_tb.sv
 +      "enable_reset_dir": run_enable_case(4);
 +      "enable_reset_ring": run_enable_case(5);
        "fairness": run_fairness();
+       "clock_stop": run_clock_stop();
        default: fail($sformatf("unknown test %s", test_list[test]));
-     endcase
