@@ -797,6 +797,10 @@ ring           register access across the crossing and during a directory reset
 reset_dir      directory reset alone in mid-traffic, access in the first cycle
                after it
 reset_ring     ring reset alone in mid-traffic, access in the first cycle after
+clock_stop     directory reset with dir_clk stopped, from power-up and in
+               mid-traffic, reads answered not ready at once and access after
+               the clock restarts. Ring reset with ring_clk stopped during a
+               write. Run with reset_ring, every flip-flop powered up at 1
 stalls         credit and ready stalls on every channel
 link           CHI link activation and deactivation, credit return
 random         constrained random traffic on all ports
