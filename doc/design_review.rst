@@ -452,3 +452,14 @@ fix. Finding 35 is a gap of sign-off's constraints.
      - sign-off ``slack`` in ``shift``; the bound between the clocks is
        listed in ``signoff/pending``
      - open: the 10 ns bound exceeds the specification's 1 ns limit
+   * - 36
+     - The ring node took a register access, and answered none, while the
+       directory was held in reset with its clock stopped. ``directory_ready``
+       and the acknowledge were cleared only on a ``dir_clk`` edge, so the
+       node kept seeing the directory ready.
+     - high
+     - The handshake flip-flops that the other domain reads take their
+       domain's synchronized reset asynchronously, on both sides of the
+       crossing.
+     - ``clock_stop``
+     - fixed

@@ -796,7 +796,8 @@ ecc            single and double error injection
 ring           register access across the crossing and during a directory reset
 reset_dir      directory reset alone in mid-traffic, access in the first cycle
                after it
-reset_ring     ring reset alone in mid-traffic, access in the first cycle after
+reset_ring     ring reset alone in mid-traffic, access in the first cycle
+               after it
 clock_stop     directory reset with dir_clk stopped, from power-up and in
                mid-traffic, reads answered not ready at once and access after
                the clock restarts. Ring reset with ring_clk stopped during a

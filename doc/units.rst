@@ -12,8 +12,8 @@ Every flip-flop that is reset uses a synchronous reset on its domain's
 synchronized reset, because no ASAP7 scan flip-flop has an asynchronous reset.
 The two stages of the reset synchronizers and the register handshake
 flip-flops that the other domain reads are the exceptions. They take the
-synchronized reset asynchronously and get a scan multiplexer in front of D. Data registers that are
-written before they are read have no reset. Every valid, ready, credit and
+synchronized reset asynchronously and get a scan multiplexer in front of D.
+Data registers that are written before they are read have no reset. Every valid, ready, credit and
 link output at a pin is ANDed with the synchronized reset, which falls as soon
 as the pin is asserted. Register groups with a load enable (PFT entries, tracker
 entries, bank queue entries, skid buffers, the write-back register and the

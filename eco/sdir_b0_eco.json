@@ -66,7 +66,7 @@
       "+test=ecc",
       "+test=enable_register,ring",
       "+test=reset_dir,enable_reset_dir",
-      "+test=reset_ring,enable_reset_ring",
+      "+test=reset_ring,enable_reset_ring,clock_stop +verilator+rand+reset+1",
       "+test=stalls",
       "+test=link,enable_write_wait",
       "+test=random +seed=7"

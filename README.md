@@ -15,12 +15,14 @@ The routed A0 of run 31 (`make images`; B0 in
 `runs/images/layout_b0_run31.png`, the routed wires in
 `runs/images/routed_a0_run29.png`, which run 31 repeats).
 
-The RTL was frozen at commit a2b4578 and changed three times since: at commit
+The RTL was frozen at commit a2b4578 and changed four times since: at commit
 a92ab56, for a review finding (a fill with a DRAM parity or AXI read error
 now poisons the directory, `doc/design_review.rst`, finding 19), at
 commit 60c940f, where each bank tags ports from its own pending lines (the
-cross-bank arc of A0's worst paths, run 22), and at commit 2cb2fc0 for three
-liveness faults (findings 32 to 34). Release 1.0, commit a2877ca,
+cross-bank arc of A0's worst paths, run 22), at commit 2cb2fc0 for three
+liveness faults (findings 32 to 34), and at commit 608ac50, where the
+register handshake's flip-flops that the other clock domain reads take their
+reset asynchronously (finding 36). Release 1.0, commit a2877ca,
 reports `make signoff` of commit a2877ca (run 18).
 
 Release 1.1 is commit f04d88e, with the flow of commit a6bbc79: `make signoff` of a
