@@ -168,9 +168,25 @@ $(SDIR_ECO_BUILD)/eco_route.odb: $(SDIR_ECO_BUILD)/eco_route.hash
 	$(call SDIR_ECO_RUN,eco_route,$(SDIR_ROOT)/flow/eco_route.tcl)
 	test -s $@
 
-# the flow's second timing round on the routed ECO
-$(SDIR_ECO_BUILD)/eco_2.hash: $(SDIR_ECO_BUILD)/eco_route.odb sdir-force
-	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/eco_route.odb $(addprefix $(SDIR_ROOT)/flow/,eco_2.tcl eco.tcl extract.tcl \
+# the flow's clock slew repair and second timing round on the routed ECO
+$(SDIR_ECO_BUILD)/clock_slew.hash: $(SDIR_ECO_BUILD)/eco_route.odb sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/eco_route.odb $(SDIR_ROOT)/flow/clock_slew.tcl $(SDIR_ROOT)/flow/extract.tcl $(SDIR_SETTINGS))
+
+$(SDIR_ECO_BUILD)/clock_slew.odb: $(SDIR_ECO_BUILD)/clock_slew.hash
+	rm -f $@
+	$(call SDIR_ECO_RUN,clock_slew,$(SDIR_ROOT)/flow/clock_slew.tcl)
+	test -s $@
+
+$(SDIR_ECO_BUILD)/clock_slew_route.hash: $(SDIR_ECO_BUILD)/clock_slew.odb sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/clock_slew.odb $(SDIR_ROOT)/flow/clock_slew_route.tcl $(SDIR_ROOT)/flow/eco_route.tcl $(SDIR_SETTINGS))
+
+$(SDIR_ECO_BUILD)/clock_slew_route.odb: $(SDIR_ECO_BUILD)/clock_slew_route.hash
+	rm -f $@
+	$(call SDIR_ECO_RUN,clock_slew_route,$(SDIR_ROOT)/flow/clock_slew_route.tcl)
+	test -s $@
+
+$(SDIR_ECO_BUILD)/eco_2.hash: $(SDIR_ECO_BUILD)/clock_slew_route.odb sdir-force
+	$(call sdir_input_hash,$(SDIR_ECO_BUILD)/clock_slew_route.odb $(addprefix $(SDIR_ROOT)/flow/,eco_2.tcl eco.tcl extract.tcl \
 		wire_length.tcl useful_skew.tcl port_skew_repair.tcl) $(SDIR_SETTINGS))
 
 $(SDIR_ECO_BUILD)/eco_2.odb: $(SDIR_ECO_BUILD)/eco_2.hash
