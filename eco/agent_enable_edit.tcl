@@ -117,6 +117,16 @@ proc named_net {name} {
     }
     return $net
 }
+# the functional data pin of a flop, which is its scan multiplexer's A1 where the
+# flop has an asynchronous reset and so no scan twin
+proc data_pin {name} {
+    set data [[inst_of $name] findITerm D]
+    set driver [[$data getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *_scan_mux [[$driver getInst] getName]]} {
+        return [[$driver getInst] findITerm A1]
+    }
+    return $data
+}
 proc location {name} {
     set box [[inst_of $name] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -138,8 +148,8 @@ set access_now [named_net regs.access_now]
 # test_mode is held by case analysis in every mode but scan, and has no input buffer
 set test_mode [port_net test_mode]
 set reset_pin [buffered_port_net dir_rst_n]
-set acknowledge {regs.access_acknowledge$_SDFF_PN0_}
-set ready {regs.directory_ready$_SDFF_PN0_}
+set acknowledge {regs.access_acknowledge$_DFF_PN0_}
+set ready {regs.directory_ready$_DFF_PN0_}
 set acknowledge_n [pin_net $acknowledge QN]
 set init_busy_n [pin_net {core.init_busy$_SDFF_PP1_} QN]
 set regs_place [location $acknowledge]
@@ -257,14 +267,14 @@ set owed [add_gate OAI21x1_ASAP7_75t_L agent_enable_owed $regs_place \
 set requested [add_gate NOR2x1_ASAP7_75t_L agent_enable_requested $regs_place [list A $test_mode B $request_n]]
 set answer [add_gate AND3x1_ASAP7_75t_L agent_enable_answer $regs_place \
     [list A $requested B $owed C $reset_n]]
-set data [[inst_of $acknowledge] findITerm D]
+set data [data_pin $acknowledge]
 set old [$data getNet]
 $data disconnect
 set acknowledge_next [add_gate AO31x2_ASAP7_75t_L agent_enable_acknowledge [location $acknowledge] \
     [list A1 $old A2 $hold_n A3 $write_n_net B $answer]]
 $data connect $acknowledge_next
 set idle [add_gate AND2x2_ASAP7_75t_L agent_enable_idle [location $ready] [list A $reset_n B $init_busy_n]]
-set data [[inst_of $ready] findITerm D]
+set data [data_pin $ready]
 $data disconnect
 $data connect [add_gate OR2x2_ASAP7_75t_L agent_enable_ready [location $ready] [list A $acknowledge_next B $idle]]
 

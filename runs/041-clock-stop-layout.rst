@@ -1,0 +1,91 @@
+Run 41: the repaired RTL with the clock-stop repair, laid out at every level
+============================================================================
+
+``make signoff`` ran in clean checkouts on one build folder, which began
+empty. It was started on commit b4205a8 and stopped and started again on
+three later commits, each time once the stages whose inputs had not changed
+were done, since every stage is redone only when the content of its inputs
+changes:
+
+=========  ======================================================  ==========================
+Commit     Change that caused the restart                          Stages it built
+=========  ======================================================  ==========================
+b4205a8    start, with the clock-stop repair and the second         synthesis to placement,
+           timing ECO round                                         the ECO's synthesis
+7a3e598    ECO repairs without pin swaps (run 40), then a race      clock tree, A0's global
+           of two makes on the synthesis hash                       route
+0a137ae    the ``clock_stop`` bench run (a stop script that         A0's detailed route and
+           matched its own command line restarted it early)         ECO rounds, B0's global
+                                                                    and detailed route and
+                                                                    first ECO round, and an
+                                                                    A0 sign-off run
+fc1fdf6    the clock slew repair stage, after that A0 sign-off      everything after the
+           run failed ``electrical``                                first ECO round
+=========  ======================================================  ==========================
+
+Between commits, the flow's inputs differ only in the ECO stage, the stage
+list and the file name of the hash step, so the stages that a later commit
+took over are those it would have built itself. The sign-off runs below are
+those of ``make signoff`` of commit fc1fdf6.
+
+A0
+--
+
+A0's flow ended with setup +21.0 ps and hold +5.1 ps on its own extraction.
+The first timing ECO round read +21.0 ps in its own count and +21.0 ps once
+routed, since it no longer swaps pins (run 40). The second round found
+nothing to mend.
+
+The first A0 sign-off run (commit 0a137ae, no ``--record``) failed
+``electrical`` alone, besides ``record`` and the pending ``sdc`` item:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 673 s
+           fail slew/func/SS: 2 pins over; worst leafclone_102/A 0.4036 ns (at most 0.32), leafclone_104/A 0.38 ns (at most 0.32)
+
+Both pins are leaf copies of tracker entry 2's gated clock, placed at
+x = 156 and 179 um while the net's driver stands at 85 um. The clock slew
+stage of commit fc1fdf6 put one BUFx12 at (167.5, 115.8) for the two and read
+no pin over the limit afterwards. Every other check of that run passed:
+crossings with the new asynchronous handshake flip-flops, gate simulation
+(24 of 24), equivalence, the RTL comparison, LVS, DRC, slack (42 of 42) and the
+bench (16 of 16).
+
+B0
+--
+
+B0's global-route repair rounds lost again in their reroutes (-13.2, -18.5,
+-18.2 and -22.0 ps in their own count, -76.0, -243.8, -89.8 and -51.9 ps
+after), and the stage kept round 4. The timing ECO's count and the routed
+result now agree (-16.3 against -15.4 ps), but sizing cannot mend the worst
+paths:
+
+.. code-block:: text
+
+   -15.3 acc1_cmp_ready -> core.tracker.entry[7].status_gate.gate
+    -6.8 acc1_cmp_ready -> core.tracker.entry[1].status_gate.gate
+    +0.5 acc1_cmp_ready -> core.tracker.entry[0].status_gate.gate
+
+They run from the accelerator port's budget into tracker clock gates, whose
+clock pins arrive at about 280 ps against the registers' mean of 436 ps, so
+the gate's setup check comes about 155 ps earlier than a register's would.
+The timing ECO's useful skew takes only flip-flop endpoints, and the port
+margin before the tree is a single figure for every endpoint.
+
+===========================================  ======================  ======================
+Stage, ``func`` at SS (flow's reports)       A0                      B0
+===========================================  ======================  ======================
+Placement, with the 50 ps port margin        -96.6 ps, TNS -638.7    -79.4 ps, TNS -551.8
+Clock tree repair                            -14.0 ps, TNS -36.7     -6.7 ps, TNS -20.4
+Global route, kept repair round              +12.5 ps                -51.9 ps, TNS -240.2
+First ECO round, before (extracted)          -12.7 ps, hold -87.5    -32.2 ps, hold -23.8
+First ECO round, routed (extracted)          +21.0 ps, hold +5.2     -15.4 ps, hold +2.7
+Clock slew stage                             one buffer              no edits
+Second ECO round                             no edits                21 cells, 46 nets
+Final (extracted)                            +21.0 ps, hold +5.1     -15.3 ps, hold +5.0
+===========================================  ======================  ======================
+
+.. image:: images/layout_a0_run41.png
+
+.. image:: images/layout_b0_run41.png
