@@ -86,6 +86,25 @@ Second ECO round                             no edits                21 cells, 4
 Final (extracted)                            +21.0 ps, hold +5.1     -15.3 ps, hold +5.0
 ===========================================  ======================  ======================
 
+Sign-off
+--------
+
+A0, ``make signoff`` of commit fc1fdf6 with ``--record``:
+
+.. code-block:: text
+
+   OPEN  sdc          22 of 23 items passed, 1493 s
+   SIGNOFF OPEN sdir (not signed off): 27 passed; open: sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one open item is the shift mode's 10 ns bound on ``scan_en`` in
+``signoff/pending``. Setup +21.02 ps at SS, hold +4.67 ps at FF, clock slew
+28.5 ps at TT, port registers within 54.8 ps of the mean (sign-off's bar is
+55.6 ps; ``port-skew`` found none of 2,330 beyond 30 ps, worst 24.4 ps), IR
+drop 1.41%, 138.85 mW, 778,266 um of wire, 76,199 cells placed. The record
+check wrote A0's 28 figures to ``runs/signoff.csv``. The project's own checks
+passed on the routed A0: floorplan and layout rules, scan shift through nine
+chains, the reset simulation, the port skew and clock tree reports.
+
 .. image:: images/layout_a0_run41.png
 
 .. image:: images/layout_b0_run41.png

@@ -1,1 +1,29 @@
 name,figure,value
+sdir,bench_contended_miss_snoop_cycles,57
+sdir,bench_cycles,6827
+sdir,bench_fills,112
+sdir,bench_filtered_snoops,0
+sdir,bench_lookups_per_cycle,2
+sdir,bench_miss_mix_lookups_per_cycle,1.79
+sdir,bench_pft_peak_fills,24
+sdir,bench_random_bank_lookups_per_cycle,1.595
+sdir,bench_random_requests,1844
+sdir,bench_random_snoops,1042
+sdir,bench_requests_completed,8710
+sdir,bench_snoop_hit_cycles,6
+sdir,bench_snoops_answered,0
+sdir,bench_spills,52
+sdir,bench_tracker_peak,16
+sdir,cell_area_um2,11285.5
+sdir,core_area_um2,32869
+sdir,die_area_um2,34476.1
+sdir,excepted_endpoints,36613
+sdir,exceptions,17
+sdir,hold_slack_ns,0.004672
+sdir,max_delays_ns,11
+sdir,period_ns,1.111
+sdir,power_mw,138.854
+sdir,setup_slack_ns,0.02102
+sdir,synth_cells,68221
+sdir,timed_endpoints,63150
+sdir,wire_length_um,778266
