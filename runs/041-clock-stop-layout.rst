@@ -25,8 +25,11 @@ fc1fdf6    the clock slew repair stage, after that A0 sign-off      everything a
 
 Between commits, the flow's inputs differ only in the ECO stage, the stage
 list and the file name of the hash step, so the stages that a later commit
-took over are those it would have built itself. The sign-off runs below are
-those of ``make signoff`` of commit fc1fdf6.
+took over are those it would have built itself. The sign-off runs of A0 and
+B0 below are those of ``make signoff`` of commit fc1fdf6. That run stopped at
+the agent-enable ECO's edit, which named the acknowledge flip-flop by its
+former cell name. Commit 7fcfc9d mends the edit, and ``make eco-slack eco
+eco-slack-after`` in a checkout of it built the ECO on the same B0.
 
 A0
 --
@@ -106,5 +109,25 @@ passed on the routed A0: floorplan and layout rules, scan shift through nine
 chains, the reset simulation, the port skew and clock tree reports.
 
 .. image:: images/layout_a0_run41.png
+
+B0, ``make signoff`` of commit fc1fdf6 with ``--record``:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 559 s
+           fail setup/func/SS: -0.016051 ns (at least 0), acc1_cmp_ready to core.tracker.entry[7].status_gate.gate/ENA; 3 of 25143 endpoints miss, by 0.02381 ns in all
+   OPEN  sdc          22 of 23 items passed, 1697 s
+   SIGNOFF FAIL sdir_b0 (not signed off): 27 passed; failed: slack; open: sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+Hold +5.00 ps, clock slew 32.5 ps at TT, IR drop 1.41%, 138.92 mW,
+808,391 um of wire, 76,363 cells placed. Every other check passed, frozen
+(B0's logic and pin order against A0) among them. The record check wrote
+B0's 28 figures, which are left out of the committed ``runs/signoff.csv``,
+since a later B0 that meets setup would be compared with a failing one. The
+project's own checks passed on the routed B0: floorplan and layout rules, scan
+shift, the reset simulation, the B0 pin check (898 west, north and south pins
+on A0's coordinates and layers, 120 east pins in A0's order) and the clock
+tree report; ``port-skew`` found 3 of 2,330 port registers beyond 30 ps of the
+mean, worst 33.7 ps.
 
 .. image:: images/layout_b0_run41.png

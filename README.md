@@ -37,25 +37,28 @@ sources and ended SIGNOFF PASS at all three levels, each with its recorded
 figures compared, and `signoff run --release` of each level on its databases
 passed too. A0 and B0 are release 1.1's layouts byte for byte.
 
-The liveness repairs of commit 2cb2fc0 and the shift mode's timing of
-`scan_en` (finding 35) came after release 1.2. `make signoff` of commit
-194a6cf (run 39), which adds a 50 ps port margin to placement before the
-clock tree (run 38 gives the cause), built A0 and B0 anew from the repaired
-RTL:
+The liveness repairs of commit 2cb2fc0, the shift mode's timing of `scan_en`
+(finding 35) and the register handshake's asynchronous reset of commit
+608ac50 (finding 36) came after release 1.2. Run 41 laid the repaired RTL
+out at all three levels, ending with `make signoff` of commit fc1fdf6 on the
+stages that earlier commits of the same run had built (the run record gives
+the sequence), and the agent-enable ECO with the edit fix of commit 7fcfc9d:
 
 - A0 ends `SIGNOFF OPEN sdir: 27 passed; open: sdc`, the one open item being
   the shift mode's 10 ns bound on `scan_en` in `signoff/pending`. Setup
-  +4.71 ps and hold +2.81 ps at sign-off; its figures are recorded in
+  +21.02 ps and hold +4.67 ps at sign-off; its figures are recorded in
   `runs/signoff.csv`.
-- B0 ends `SIGNOFF FAIL` on slack: setup -13.53 ps at SS on one endpoint
-  (`core.tracker.final_pending[11]` into host output stage 3), hold +2.90 ps,
-  every other check passing but the pending `sdc` item and the record check,
-  for which B0 has no rows yet. The agent-enable ECO was edited and routed on
-  the new B0, whose edit scripts served it unchanged, but is not signed off.
+- B0 ends `SIGNOFF FAIL sdir_b0: 27 passed; failed: slack; open: sdc`. Setup
+  misses by 16.05 ps at SS on 3 of 25,143 endpoints, all from `acc1_cmp_ready`
+  into tracker clock gates; hold +5.00 ps. Every other check passed. Its
+  figures were written by the record check but are not committed, since they
+  are those of a failing layout.
+- ECO_LINE
 
-So no revision of the repaired RTL is delivered yet: release 1.2 (commit
-7f5e48a) stays the delivered one, and the Targets table and the ECO figures
-below are of release 1.2's RTL unless they name run 39. On the bench the
+No revision is signed off: every level stays open at least on the pending
+`sdc` item, and B0 misses setup. Release 1.2 (commit 7f5e48a) stays the
+delivered one, and the Targets table and the ECO figures below are of
+release 1.2's RTL unless they name run 41. On the bench the
 repaired RTL keeps 2 lookups a cycle on bank-spread traffic and the 6-cycle
 snoop hit, with 1.595 lookups a cycle on random banks and 1.79 with 5% misses;
 it adds 67 flip-flops. Its S is 10,117.3 um2, 48.70% of A0's core less the
@@ -260,12 +263,10 @@ Known weaknesses:
   result rests on how the router treats a few long nets in each round.
   Timing-driven priority for the worst nets in the global router is not
   tried.
-- The ECO's own count on global routes read -12.7 ps on B0 and -1.9 ps on
-  A0 where the routed result read +4.3 and +1.9 ps (run 29), and the ECO
-  repairs setup by sizing only: with buffering, the incremental global route
-  failed with GRT-0228 and every later repair of the session failed with it
-  (run 20). A second ECO round's design repair stops with RSZ-0074 on the
-  first round's guides (run 26).
+- The ECO repairs setup by sizing only: with buffering, the incremental global
+  route failed with GRT-0228 and every later repair of the session failed with
+  it (run 20). The second round's design repair stops with RSZ-0074 on the
+  first round's guides (runs 26 and 40).
 - The ECO's detailed route stopped with DRT-1231 on scan pins in runs 14, 18
   and 20, a new pin in each pass; the ECOs of runs 26 and 29 routed in one
   pass without it. After two stopped passes every signal net is routed again.
@@ -376,10 +377,32 @@ Known weaknesses:
   registers' (272 against 462 ps in run 38). With the margin A0's global route
   went from -54.9 to -6.4 ps, but B0's from -21.3 to -44.8 ps, and the
   acc1_cmp_ready paths stay A0's worst at sign-off (+4.71 ps).
-- B0 of the repaired RTL misses setup by 13.5 ps (run 39). Its global-route
-  repair rounds each met or nearly met in their own count and lost 20 to
-  110 ps in the incremental reroute, and the timing ECO's sizing read +20.0 ps
-  where the routed result read -13.5 ps.
+- B0 of the repaired RTL misses setup by 15.3 ps in the flow's final report
+  (run 41), on paths from `acc1_cmp_ready` into the clock gates of tracker
+  entries 7 and 1. A gate's clock pin arrives about 155 ps before the
+  registers' mean, against which the port budget is counted, and neither the
+  port margin before the tree (one figure for every endpoint) nor the timing
+  ECO, whose useful skew moves only flip-flop clocks and whose sizing left
+  them at -15.5 ps, mends them. B0's global-route repair rounds again lost 30
+  to 225 ps in their incremental reroutes (run 41).
+- The timing ECO's own count now matches the routed result (A0 +21.0 against
+  +21.0 ps, B0 -16.3 against -15.4 ps, run 41) since it no longer swaps pins.
+  Before, a swap kept the old wires on the swapped pins, and an untouched path
+  lost 24 ps in the reroute (run 40).
+- A leaf copy of a gated clock can stand far from its gate's driver. The clock
+  slew stage buffers such loads on the routed database (one buffer on A0 in
+  run 41), but the tree builder still places them so.
+- The `clock_stop` run's power-up case holds only when every flip-flop powers
+  up at 1, as the run's plusarg sets it. From random power-up values it failed
+  in 4 of 12 RTL seeds: where the reset synchronizer's last stage starts at 0,
+  the simulator sees no falling reset edge, so a handshake flip-flop that
+  starts at 1 keeps its value, which a level-sensitive reset in silicon would
+  clear. Gate simulation, whose models evaluate the asynchronous reset at
+  power-on, passed from three random starts and from all ones (run 41, A0).
+  The ring-side case passes on the unrepaired RTL too, since the
+  specification lets a write cut by a ring reset take effect or not, and a
+  read that arrives within two ring cycles of the directory reset is not
+  tested. Ring power-up with `ring_clk` stopped is not tested.
 - The `fairness` run bounds only transactions that were accepted: a port whose
   ready stays low before anything is accepted is not flagged, since the
   specification sets no bound on acceptance. Its traffic always uses seed 1.
