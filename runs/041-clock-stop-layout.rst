@@ -108,6 +108,52 @@ check wrote A0's 28 figures to ``runs/signoff.csv``. The project's own checks
 passed on the routed A0: floorplan and layout rules, scan shift through nine
 chains, the reset simulation, the port skew and clock tree reports.
 
+The agent-enable ECO
+--------------------
+
+The edit of commit 7fcfc9d served the new B0: 303 cells added, 83 of them
+flip-flops, then 422 cells added by its repairs, none removed, resized or
+moved, and 738 nets routed again in one pass with no DRT-1231. With commit
+fc1fdf6's stage list the ECO then took the clock slew stage (no clock pin
+over the limit) and a second timing round (36 cells changed, setup -15.9 ps
+before and after, the same port paths as B0). Its sign-off run stopped early
+on the frozen check:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 226 s
+           fail placement: 11 changes: _067685_ (was 38.934 83.16 MY, is 38.934 83.16 R0), _075416_ (was 69.768 77.22 MY, is 69.768 77.22 R0), ...
+
+The second round had resized cells of B0 and the legalizer flipped 11 of them
+in place. Commit 3298bb2 takes the two stages out of the ECO level, and its
+final stage reads the ECO's routed database. That run was stopped, and the ECO
+was finished again from its routed database with commit 3298bb2
+(``make eco-slack eco eco-slack-after``, then its sign-off run and
+``make eco-checks``).
+
+The ECO's final report read setup -15.9 ps and hold +3.8 ps. Its sign-off
+run with ``--record``:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 843 s
+           fail setup/func/SS: -0.016957 ns (at least 0), acc1_cmp_ready to core.tracker.entry[7].status_gate.gate/ENA; 5 of 25310 endpoints miss, by 0.03115 ns in all
+   OPEN  sdc          22 of 23 items passed, 1732 s
+   SIGNOFF FAIL sdir_b0_eco (not signed off): 27 passed; failed: slack; open: sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen (no cell of B0 moved), equivalence with the incremental synthesis, the
+RTL comparison, gate simulation (24 of 24) and the ECO's goals passed. Hold
++3.84 ps, clock slew 35.4 ps at TT, IR drop 1.41%, 139.07 mW, 819,189 um of
+wire, 76,785 cells placed. As for B0, the written figures are not committed.
+``make eco-checks`` passed: the layout rules, scan shift, the reset
+simulation, the B0 pin check, ``eco-cones`` (48,016 of 50,140 compare points
+with B0's cones) with its bad case, and ``eco-premap-bad``. Its port skew
+report finds 19 of 2,413 port registers beyond 30 ps of the mean, worst
+111.5 ps early, among them the new ``agent_enable`` registers (earliest at
+345.9 ps against a mean of 457.5 ps).
+
+.. image:: images/layout_b0_eco_run41.png
+
 .. image:: images/layout_a0_run41.png
 
 B0, ``make signoff`` of commit fc1fdf6 with ``--record``:

@@ -154,3 +154,7 @@ Records:
 - ``040-second-eco-round-on-b0.rst``: the second timing ECO round tried by
   hand on run 39's routed B0: -13.5 ps went to -6.6 ps, with a rerouted net
   on an unchanged path as the new worst
+- ``041-clock-stop-layout.rst``: the repaired RTL with the clock-stop repair
+  laid out at all three levels, on commits b4205a8 to fc1fdf6 and the ECO on
+  3298bb2: A0 signed off but for the pending ``sdc`` limit, B0 and the ECO
+  16 ps short of setup on port paths into tracker clock gates

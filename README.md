@@ -53,7 +53,11 @@ the sequence), and the agent-enable ECO with the edit fix of commit 7fcfc9d:
   into tracker clock gates; hold +5.00 ps. Every other check passed. Its
   figures were written by the record check but are not committed, since they
   are those of a failing layout.
-- ECO_LINE
+- The agent-enable ECO ends `SIGNOFF FAIL sdir_b0_eco: 27 passed; failed:
+  slack; open: sdc`, with B0's paths: setup -16.96 ps at SS on 5 of 25,310
+  endpoints, hold +3.84 ps. Frozen, equivalence with the incremental
+  synthesis, the RTL comparison and gate simulation passed. Its edit took
+  303 cells and its repairs 422, routed in one pass.
 
 No revision is signed off: every level stays open at least on the pending
 `sdc` item, and B0 misses setup. Release 1.2 (commit 7f5e48a) stays the
@@ -412,7 +416,8 @@ Known weaknesses:
   alone (`+case=N`).
 - CI meets its aim of 20 minutes only on the current machine: a clean clone
   with an empty HOME passed `.ci/run` in 17 min 17 s at commit 442a692, with
-  no other heavy job running. On the earlier machine it took 27 minutes idle
+  no other heavy job running, and in 20 min 12 s at commit 3298bb2 beside a
+  sign-off run. On the earlier machine it took 27 minutes idle
   (commit a143210) and 32 minutes beside an ECO route and a sign-off run
   (commit e88510e), since the locked A0 flow from synthesis to placement alone
   took about 20.5 minutes there.
