@@ -380,7 +380,8 @@ Known weaknesses:
   clock gate loses more, since a gate's clock pin arrives earlier than the
   registers' (272 against 462 ps in run 38). With the margin A0's global route
   went from -54.9 to -6.4 ps, but B0's from -21.3 to -44.8 ps, and the
-  acc1_cmp_ready paths stay A0's worst at sign-off (+4.71 ps).
+  acc1_cmp_ready paths were A0's worst at sign-off in run 39 (+4.71 ps) and
+  are B0's misses in run 41.
 - B0 of the repaired RTL misses setup by 15.3 ps in the flow's final report
   (run 41), on paths from `acc1_cmp_ready` into the clock gates of tracker
   entries 7 and 1. A gate's clock pin arrives about 155 ps before the
