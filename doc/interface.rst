@@ -336,7 +336,10 @@ carries the read data (or the write data for a write), with ``hop`` 0.
 A request that arrives while the node is still busy, or while the directory is
 in reset or running its initialization walk, is answered at once in its own
 slot, with ``error`` set and ``data`` 1 (busy) or 2 (directory not ready).
-When both apply, the code is 1. The node stays busy until its clock-crossing
+When both apply, the code is 1. A request that arrives within three ring
+cycles after ``dir_rst_n`` falls can still be taken, since the reset reaches
+the node through a synchronizer, and is then answered with ``error`` set and
+``data`` 2 in a later slot. The node stays busy until its clock-crossing
 handshake is idle again, so a request that arrives up to two ring cycles after
 the node's response can still be answered busy (code 1). A read of an unused
 address returns 0. In the ECO revision of B0, 0x11 is

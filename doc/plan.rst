@@ -139,7 +139,8 @@ domain reads (``access_request`` and the ring node's access state in
 ``ring_clk``, ``access_acknowledge`` and ``directory_ready`` in ``dir_clk``).
 They are reset asynchronously from the synchronized reset, so that a reset
 asserted while its clock is stopped still clears them and the other domain
-stops taking accesses at once. Every ready, credit, valid
+stops taking accesses once its synchronizer passes the change on, without
+waiting for the stopped clock. Every ready, credit, valid
 and link output of a port is ANDed with its domain's synchronized reset, which
 falls together with the pin, so nothing is offered or accepted from the moment
 a reset is asserted.
