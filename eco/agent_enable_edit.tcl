@@ -273,7 +273,14 @@ $data disconnect
 set acknowledge_next [add_gate AO31x2_ASAP7_75t_L agent_enable_acknowledge [location $acknowledge] \
     [list A1 $old A2 $hold_n A3 $write_n_net B $answer]]
 $data connect $acknowledge_next
-set idle [add_gate AND2x2_ASAP7_75t_L agent_enable_idle [location $ready] [list A $reset_n B $init_busy_n]]
+# init_busy's inverted output also reaches SRAM inputs of banks 0 and 1, and the
+# repairs may not touch the signed-off net. With the AND at the register block
+# loading that net directly, its flip-flop drove 16.3 fF and took 107 ps at SS, and
+# init_busy missed bank 0's SRAM addresses by 5.0 ps (run 42, first ECO). A buffer
+# beside the flip-flop adds one pin to the net and carries the new wire.
+set init_busy_tap [add_gate BUFx2_ASAP7_75t_L agent_enable_init_busy_tap [location {core.init_busy$_SDFF_PP1_}] \
+    [list A $init_busy_n]]
+set idle [add_gate AND2x2_ASAP7_75t_L agent_enable_idle [location $ready] [list A $reset_n B $init_busy_tap]]
 set data [data_pin $ready]
 $data disconnect
 $data connect [add_gate OR2x2_ASAP7_75t_L agent_enable_ready [location $ready] [list A $acknowledge_next B $idle]]
