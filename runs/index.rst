@@ -158,3 +158,7 @@ Records:
   laid out at all three levels, on commits b4205a8 to fc1fdf6 and the ECO on
   3298bb2: A0 signed off but for the pending ``sdc`` limit, B0 and the ECO
   16 ps short of setup on port paths into tracker clock gates
+- ``042-gate-skew-layout.rst``: the timing ECO moves balancing buffers in
+  front of clock gates whose enables miss; A0 unchanged, B0 signed off but for
+  the pending ``sdc`` limit (setup +6.68 ps), its figures recorded, and the
+  agent-enable ECO's edit mended for ``init_busy``
