@@ -159,6 +159,6 @@ Records:
   3298bb2: A0 signed off but for the pending ``sdc`` limit, B0 and the ECO
   16 ps short of setup on port paths into tracker clock gates
 - ``042-gate-skew-layout.rst``: the timing ECO moves balancing buffers in
-  front of clock gates whose enables miss; A0 unchanged, B0 signed off but for
-  the pending ``sdc`` limit (setup +6.68 ps), its figures recorded, and the
+  front of clock gates whose enables miss; A0 unchanged, B0 SIGNOFF OPEN on
+  the pending ``sdc`` limit alone (setup +6.68 ps), its figures recorded, and the
   agent-enable ECO's edit mended for ``init_busy``

@@ -92,25 +92,31 @@ test.
 
 ## Targets
 
-| Target | Limit | A0 (run 31, commit a6bbc79) | B0 (run 31, commit a6bbc79) |
+Figures of the current layout: A0 of run 41 (commit fc1fdf6; run 42 rebuilt it
+byte for byte) and B0 of run 42 (commit ac695ca), both from sign-off unless a
+project check is named. Neither revision is signed off, since both end
+SIGNOFF OPEN on the pending `sdc` item (see Status). Release 1.2's figures
+(run 31's layouts) are in `runs/031-clean-release-run.rst`.
+
+| Target | Limit | A0 (run 41) | B0 (run 42) |
 |---|---|---|---|
-| Directory clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +1.9 ps in `func` at SS, from `core.tracker.final_pending[13]` to `core.results.output_stage[3].out_held[24]` (run 26: -5.6 ps); `shift` meets, +878.7 ps (an estimate where a path touches an SRAM, whose view is typical only) | setup slack +4.5 ps in `func` at SS, from `host_rxlinkactivereq` into `host_link.credits_out[1]` (run 26: -49.3 ps); `shift` meets, +875.5 ps |
-| Hold | 8 ps uncertainty, SS and FF | met in both modes at every corner, worst +2.7 ps at FF (`mem_rid[0]` to the spill engine's `pick_entry[0]`) | met in both modes at every corner, worst +3.1 ps at FF (`host_rxsnpflit[45]` into the host link's flit queue) |
-| Data slew | 0.32 ns | met: none over, worst 0.285 ns at SS | met: none over, worst 0.282 ns at SS |
-| Clock at port registers | within 30 ps of the mean (sign-off's bar is 55.6 ps) | met: 26.6 ps from the mean at SS (sign-off); none of 2,262 beyond 30 ps by `port-skew`, worst 27.2 ps | met: 45.6 ps from the mean at SS on `core.tracker.entry[5].held_sent` (sign-off; run 26: 61.1 ps); 8 of 2,262 beyond 30 ps by `port-skew` |
-| Clock slew at TT | 60 ps | met: none over, worst 30.5 ps | met: none over, worst 28.5 ps |
+| Directory clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +21.02 ps in `func` at SS, from `srsp_data[4]` to `core.tracker.correct_state[16]`; `shift` meets, +837.7 ps | setup slack +6.68 ps in `func` at SS, from `core.results.read_pointer[6]` to `core.results.output_stage[3].out_held[22]`; `shift` meets, +863.6 ps |
+| Hold | 8 ps uncertainty, SS and FF | met in both modes at every corner, worst +4.67 ps at FF in `shift` (`scan_en` to a result queue flop's SE); `func` +5.16 ps | met in both modes at every corner, worst +5.06 ps at FF (a shift path inside `acc1_skid`) |
+| Data slew | 0.32 ns | met: none over, worst 0.276 ns at SS | met: none over, worst 0.287 ns at SS |
+| Clock at port registers | within 30 ps of the mean (sign-off's bar is 55.6 ps) | met: 24.4 ps from the mean at SS; none of 2,330 beyond 30 ps by `port-skew` | 36.9 ps from the mean at SS on `core.tracker.entry[7].held_sent`, within sign-off's bar; 4 of 2,330 beyond 30 ps by `port-skew` |
+| Clock slew at TT | 60 ps | met: none over, worst 28.5 ps | met: none over, worst 32.0 ps |
 | Snoop hit, host snoop in to filtered snoop out | at most 7 cycles | 6 cycles (bench) | 6 cycles (bench) |
-| Lookups on bank-spread traffic | at least 2 a cycle | 2.000 (1.49 on random banks, 1.76 with 5% misses) | the same netlist |
-| Port budgets | host 722 ps, acc 555 ps, mem 444 ps, ring 5 ns | the SDC meets them (sign-off `sdc`); their paths are in the setup figure | as A0 |
-| Utilization | A0 48%; B0 at most 55% | S 48.3% of the core less macros | S 53.5% |
+| Lookups on bank-spread traffic | at least 2 a cycle | 2.000 (1.595 on random banks, 1.79 with 5% misses) | the same netlist |
+| Port budgets | host 722 ps, acc 555 ps, mem 444 ps, ring 5 ns | the SDC meets them (sign-off `sdc`, but for the pending shift-mode item); their paths are in the setup figure | as A0 |
+| Utilization | A0 48%; B0 at most 55% | S 48.9% of the core less macros (`check-layout`) | S 54.1% |
 | Outline | A0 about 1.4:1; B0 6% narrower | die 218.646 x 157.680 um, 1.387:1 | die 205.527 x 157.680 um, 1.303:1 |
 | North and south pins | A0 west 84.6%, B0 west 90% of the edge | end at 66.61% of the edge | end at 70.86% of the edge; B0 pin check passes |
-| SLVT share | at most 32% of cells | 14.0% of 75,778 cells | 13.8% of 75,719 cells |
+| SLVT share | at most 32% of cells | 13.9% of 76,199 cells | 14.9% of 76,367 cells |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps on M8 and M9, pins on M9 | the same |
-| Static IR drop | at most 2% per rail | VDD 1.12%, VSS 1.41% | VDD 1.20%, VSS 1.41% |
-| Routing and DRC | no violation | sign-off `routing` passes and the kit's deck passes on 71 of 352 windows; the ECO's detailed router ended at 0 violations in one pass | sign-off `routing` passes and the kit's deck passes on 68 of 336 windows; the ECO's router ended at 0 in one pass |
-| Size | about 50,000 cells, 20 SRAMs | 67,626 cells after synthesis, 75,778 routed; 20 SRAMs | 75,719 routed |
-| Power | none given | 138.9 mW on the workload at 900 MHz (SRAMs as their Liberty and stated figures give) | 138.8 mW |
+| Static IR drop | at most 2% per rail | VDD 1.05%, VSS 1.41% | VDD 0.97%, VSS 1.41% |
+| Routing and DRC | no violation | sign-off `routing` and `drc` pass; the ECO's detailed router ended at 0 violations in one pass | the same |
+| Size | about 50,000 cells, 20 SRAMs | 68,221 cells after synthesis, 76,199 placed; 20 SRAMs | 76,367 placed |
+| Power | none given | 138.85 mW on the workload at 900 MHz (SRAMs as their Liberty and stated figures give) | 138.96 mW |
 
 ## Agent-enable ECO (B0)
 
@@ -379,21 +385,23 @@ Known weaknesses:
   38's A0, where the tree's derate cost a port path 60 ps. A port path into a
   clock gate loses more, since a gate's clock pin arrives earlier than the
   registers' (272 against 462 ps in run 38). With the margin A0's global route
-  went from -54.9 to -6.4 ps, but B0's from -21.3 to -44.8 ps, and the
-  acc1_cmp_ready paths were A0's worst at sign-off in run 39 (+4.71 ps) and
-  are B0's misses in run 41.
-- B0 of the repaired RTL misses setup by 15.3 ps in the flow's final report
-  (run 41), on paths from `acc1_cmp_ready` into the clock gates of tracker
-  entries 7 and 1. A gate's clock pin arrives about 155 ps before the
-  registers' mean, against which the port budget is counted, and neither the
-  port margin before the tree (one figure for every endpoint) nor the timing
-  ECO, whose useful skew moves only flip-flop clocks and whose sizing left
-  them at -15.5 ps, mends them. B0's global-route repair rounds again lost 30
-  to 225 ps in their incremental reroutes (run 41).
-- The timing ECO's own count now matches the routed result (A0 +21.0 against
-  +21.0 ps, B0 -16.3 against -15.4 ps, run 41) since it no longer swaps pins.
-  Before, a swap kept the old wires on the swapped pins, and an untouched path
-  lost 24 ps in the reroute (run 40).
+  went from -54.9 to -6.4 ps, but B0's from -21.3 to -44.8 ps. The
+  `acc1_cmp_ready` paths into the tracker status gates are mended only in the
+  routed timing ECO, by moving balancing buffers from each gate's output to
+  its clock pin (`flow/gate_skew.tcl`): on B0 they went from -16.05 ps at
+  sign-off (run 41) to +15.4 ps in the flow's final report (run 42). That
+  step has only the balancing buffers on a gate's output to move, at most two
+  a gate, and five of the eight gates had a single one. Each status gate
+  still drives registers at both ends of the band, 90 um apart, since gates
+  are not cloned.
+- The timing ECO's own count and the routed result agreed on run 41 (A0
+  +21.0 against +21.0 ps, B0 -16.3 against -15.4 ps) once pin swaps were
+  left out; before, a swap kept the old wires on the swapped pins, and an
+  untouched path lost 24 ps in the reroute (run 40). On run 42's B0 the first
+  round's count read +12.8 ps and its routed result -8.9 ps, on a flip-flop
+  path into `core.results.output_stage[3]` that the second round then took to
+  +6.7 ps. B0 ends SIGNOFF OPEN on the pending item alone, with +6.68 ps of setup
+  (run 42).
 - A leaf copy of a gated clock can stand far from its gate's driver. The clock
   slew stage buffers such loads on the routed database (one buffer on A0 in
   run 41), but the tree builder still places them so.
