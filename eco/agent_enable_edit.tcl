@@ -246,13 +246,31 @@ set write [add_gate AND4x1_ASAP7_75t_L agent_enable_write $regs_place \
 set write_n_net [add_gate INVx1_ASAP7_75t_L agent_enable_write_n $regs_place [list A $write]]
 
 # response wait
-set done_0 [add_gate AND5x1_ASAP7_75t_L agent_enable_done_0 $regs_place \
-    [list A $sample_n(0) B $sample_n(1) C $wait_n(0) D $wait_n(1) E $wait_n(2)]]
-set done_1 [add_gate AND5x1_ASAP7_75t_L agent_enable_done_1 $regs_place \
+# The wait registers stand at the tracker's valid registers (below), about 100 um
+# from the register block. The AND gates of the wait registers stand at their
+# centroid, at twice the drive, so that four nets, not sixteen, cross to the
+# register block, and the repairs may buffer them: with every wait output wired to
+# the register block, the routed wait_n_6 reached 0.331 ns of slew at SS against
+# the 0.32 ns limit (run 42).
+proc entries_place {bits} {
+    set sum_x 0
+    set sum_y 0
+    foreach bit $bits {
+        lassign [location "core.tracker.entry_valid\[$bit\]\$_SDFF_PN0_"] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $bits]}] [expr {$sum_y / [llength $bits]}]]
+}
+set waits_0 [add_gate AND3x2_ASAP7_75t_L agent_enable_done_waits_0 [entries_place {0 1 2}] \
+    [list A $wait_n(0) B $wait_n(1) C $wait_n(2)]]
+set done_0 [add_gate AND3x1_ASAP7_75t_L agent_enable_done_0 $regs_place \
+    [list A $sample_n(0) B $sample_n(1) C $waits_0]]
+set done_1 [add_gate AND5x2_ASAP7_75t_L agent_enable_done_1 [entries_place {3 4 5 6 7}] \
     [list A $wait_n(3) B $wait_n(4) C $wait_n(5) D $wait_n(6) E $wait_n(7)]]
-set done_2 [add_gate AND5x1_ASAP7_75t_L agent_enable_done_2 $regs_place \
+set done_2 [add_gate AND5x2_ASAP7_75t_L agent_enable_done_2 [entries_place {8 9 10 11 12}] \
     [list A $wait_n(8) B $wait_n(9) C $wait_n(10) D $wait_n(11) E $wait_n(12)]]
-set done_3 [add_gate AND3x1_ASAP7_75t_L agent_enable_done_3 $regs_place \
+set done_3 [add_gate AND3x2_ASAP7_75t_L agent_enable_done_3 [entries_place {13 14 15}] \
     [list A $wait_n(13) B $wait_n(14) C $wait_n(15)]]
 set done [add_gate AND4x1_ASAP7_75t_L agent_enable_done $regs_place \
     [list A $done_0 B $done_1 C $done_2 D $done_3]]

@@ -147,7 +147,7 @@ reason = "the ECO adds the enable copies, the write-response wait and their logi
 figure = "cells_moved"
 max = 0
 
-# The edit's 304 cells, the 16 buffers at the ends of the scan runs and the 64
+# The edit's 305 cells, the 16 buffers at the ends of the scan runs and the 64
 # r_targets registers under their new names, and at most 200 buffers of the
 # design, setup and hold repair on the new nets. The renamed registers count as
 # removed too.
