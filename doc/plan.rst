@@ -841,8 +841,8 @@ ECO of its signed-off database. A0 and B0 as released are rebuilt unchanged
 from the frozen sources, and the ECO is a patch of the RTL and testbench
 (``eco/*.patch``, applied by ``make eco-source`` to a copy under
 ``build/eco/src``) and a script on B0's routed database
-(``eco/agent_enable_edit.tcl``), followed by the flow's ECO route, its second
-timing round and its final stage. Its level is ``sdir_b0_eco`` (``signoff/sdir_b0_eco.toml``), with
+(``eco/agent_enable_edit.tcl``), followed by the flow's ECO route and its
+final stage. Its level is ``sdir_b0_eco`` (``signoff/sdir_b0_eco.toml``), with
 the same limits as A0 and B0.
 
 Insertion point
@@ -886,9 +886,9 @@ Part                                    Cells
 Enable copies, 4 banks of 16 bits       64 flops, 64 hold gates, 64 ORs that
                                         mask ``r_targets``
 Write strobe, decode and shared terms   23
-Write-response wait                     19 flops, 16 wait gates, 10 for the
+Write-response wait                     19 flops, 16 wait gates, 11 for the
                                         end of the wait, hold and samples
-Acknowledge, directory ready            6
+Acknowledge, directory ready            7
 Read term                               34
 Reset, rebuilt from the synchronizer    3
 Scan run buffers                        16
@@ -904,6 +904,12 @@ bounds of 15 registers and 30 um after legalization. The new flops are cut
 in order of x into one run for each directory chain, so that the eight
 chains end with lengths that differ by at most one, and each run enters its
 chain beside the chain flop nearest to it, through a buffer at each end.
+
+Each entry's wait flop and gate stand at the tracker's valid register of that
+entry, and the AND gates that gather the wait flops stand at their centroid,
+so that four new nets, not sixteen, reach the register block. The new term
+that reads ``init_busy`` takes it through a buffer beside its flip-flop, since
+that flip-flop's net also reaches SRAM inputs and may not be repaired.
 
 Repair is by sizing first and then by buffering, on the new nets only: every
 net of the signed-off database is dont_touch, and so is every cell but the
