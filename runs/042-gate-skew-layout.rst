@@ -111,3 +111,87 @@ register, ``core.tracker.entry[0].held_error``, stands 97 ps after the mean
 (not a port register). On A0 the same checks passed as in run 41.
 
 .. image:: images/layout_b0_run42.png
+
+The agent-enable ECO
+--------------------
+
+The ECO took three edits on the new B0, each built with
+``make eco-slack eco eco-slack-after`` (the first inside ``make signoff``):
+
+===========  =========================  ===========================  ====================================
+Edit         Cells (edit + repairs)     Flow's final report          Sign-off
+===========  =========================  ===========================  ====================================
+ac695ca      303 (83 flip-flops) + 422  setup -5.0 ps, hold +3.4 ps  not run
+2560542      304 + 423                  setup +3.4 ps, hold +3.7 ps  FAIL: electrical (one pin)
+4e35327      305 + 422                  setup +4.4 ps, hold +3.8 ps  OPEN: sdc alone
+===========  =========================  ===========================  ====================================
+
+The first edit's worst paths ran from ``core.init_busy`` into the addresses of
+bank 0's SRAMs:
+
+.. code-block:: text
+
+   core.init_busy$_SDFF_PP1_/QN (SDFHx1_ASAP7_75t_SL)   fanout 4, 16.3 fF, slew 142.9 ps, 107.0 ps
+   -5.0  core.init_busy -> core.bank[0].pipeline.way[1].macro.macro (addr_in[4])
+   -4.0  core.init_busy -> core.bank[0].pipeline.way[0].macro.macro
+   +0.1  core.init_busy -> core.bank[0].pipeline.way[2].macro.macro
+
+It had put the register block's new AND (``agent_enable_idle``) on
+``init_busy``'s inverted output, a net of the signed-off B0 that the repairs
+may not touch, so the long wire to the register block loaded the flip-flop.
+Commit 2560542 puts a BUFx2 beside the flip-flop for that load.
+
+The second edit's ECO routed in two passes (DRT-1231 on a scan input of
+``core.bank[3].pipeline.wb_data[41]`` in the first; its nets and those of 108
+cells beside it were cleared) and its sign-off run with ``--record`` in a
+clean checkout of commit fd83b3b failed on one pin:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 705 s
+           fail slew/func/SS: 1 pins over; worst agent_enable_done_1/D 0.3313 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst agent_enable_done_1/D 0.3313 ns (at most 0.32)
+   OPEN  sdc          22 of 23 items passed, 1570 s
+   SIGNOFF FAIL sdir_b0_eco (not signed off): 27 passed; failed: electrical; open: sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+Slack (42 of 42), frozen, equivalence, gate simulation (24 of 24), LVS, DRC,
+routing and the rest passed. The pin's net, ``agent_enable_wait_n_6``, ran
+from the wait register of tracker entry 6 at (121.9, 96.4) um to the wait's
+AND tree at the register block, (193.9, 71.3) um, one of sixteen such nets
+that the placement estimate had read below the repair's slew margin. Commit
+4e35327 puts the AND gates of the wait registers at their centroid at twice
+the drive, so that four new nets cross to the register block.
+
+The third edit's ECO routed in one pass. Its sign-off run with ``--record``,
+in a clean checkout of commit 4e35327:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 327 s
+   PASS  slack        42 of 42 items passed, 329 s
+   OPEN  sdc          22 of 23 items passed, 1384 s
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN sdir_b0_eco (not signed off): 28 passed; open: sdc; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +4.45 ps at SS (``core.results.queue_valid[15]`` to
+``core.results.output_stage[3].out_held[22]``), hold +3.78 ps at FF, worst data
+slew 0.296 ns (``regs.agent_wait[1]`` SI), clock slew 33.75 ps at TT, port
+registers within 37.0 ps of the mean, IR drop 1.41%, 139.10 mW, 818,574 um of
+wire, 76,789 cells placed. Frozen (no cell of B0 moved: 486 added, 64 removed
+as the renamed ``r_targets`` registers, 0 moved or resized; 1,033 nets
+rerouted), equivalence with the incremental synthesis (all 11,845 registers
+and 1,456 macro inputs), the RTL comparison (no difference in 64 random runs
+of 20,000 cycles), gate simulation (24 of 24), the ECO's goals, LVS, DRC and
+the bench passed. Its 28 figures are in ``runs/signoff.csv``.
+
+The new logic's worst setup path at SS has 96.0 ps (``init_busy`` to an
+enable copy of bank 2), its worst hold 48.8 ps; ``r_targets`` keeps at least
+33.2 ps at its input and 259.4 ps at its output (``make eco-slack-after``).
+``make eco-checks`` passed: the layout rules, scan shift through nine chains
+(1,463 or 1,464 flops on ``dir_clk``), the reset simulation, the B0 pin check,
+``eco-cones`` (48,016 of 50,140 compare points with B0's cones) with its bad
+case, and ``eco-premap-bad``. Its port skew report finds 20 of 2,413 port
+registers beyond 30 ps of the mean, worst 112.2 ps early, among them the new
+``agent_enable`` registers (earliest at 345.6 ps against a mean of 457.8 ps).
+
+.. image:: images/layout_b0_eco_run42.png

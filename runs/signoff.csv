@@ -55,3 +55,31 @@ sdir_b0,setup_slack_ns,0.00668
 sdir_b0,synth_cells,68221
 sdir_b0,timed_endpoints,63153
 sdir_b0,wire_length_um,808476
+sdir_b0_eco,bench_contended_miss_snoop_cycles,57
+sdir_b0_eco,bench_cycles,6827
+sdir_b0_eco,bench_fills,112
+sdir_b0_eco,bench_filtered_snoops,0
+sdir_b0_eco,bench_lookups_per_cycle,2
+sdir_b0_eco,bench_miss_mix_lookups_per_cycle,1.79
+sdir_b0_eco,bench_pft_peak_fills,24
+sdir_b0_eco,bench_random_bank_lookups_per_cycle,1.595
+sdir_b0_eco,bench_random_requests,1844
+sdir_b0_eco,bench_random_snoops,1042
+sdir_b0_eco,bench_requests_completed,8710
+sdir_b0_eco,bench_snoop_hit_cycles,6
+sdir_b0_eco,bench_snoops_answered,0
+sdir_b0_eco,bench_spills,52
+sdir_b0_eco,bench_tracker_peak,16
+sdir_b0_eco,cell_area_um2,11415.6
+sdir_b0_eco,core_area_um2,30856.6
+sdir_b0_eco,die_area_um2,32407.5
+sdir_b0_eco,excepted_endpoints,37003
+sdir_b0_eco,exceptions,17
+sdir_b0_eco,hold_slack_ns,0.003781
+sdir_b0_eco,max_delays_ns,11
+sdir_b0_eco,period_ns,1.111
+sdir_b0_eco,power_mw,139.1
+sdir_b0_eco,setup_slack_ns,0.004445
+sdir_b0_eco,synth_cells,69081
+sdir_b0_eco,timed_endpoints,63568
+sdir_b0_eco,wire_length_um,818574

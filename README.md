@@ -40,29 +40,29 @@ passed too. A0 and B0 are release 1.1's layouts byte for byte.
 The liveness repairs of commit 2cb2fc0, the shift mode's timing of `scan_en`
 (finding 35) and the register handshake's asynchronous reset of commit
 608ac50 (finding 36) came after release 1.2. Run 41 laid the repaired RTL
-out at all three levels, ending with `make signoff` of commit fc1fdf6 on the
-stages that earlier commits of the same run had built (the run record gives
-the sequence), and the agent-enable ECO with the edit fix of commit 7fcfc9d:
+out at all three levels (the run record gives the sequence of commits), and
+run 42 redid B0 from its first timing ECO on, with the clock gate step of
+commit a2545a2, and the agent-enable ECO with the edit of commit 4e35327:
 
-- A0 ends `SIGNOFF OPEN sdir: 27 passed; open: sdc`, the one open item being
-  the shift mode's 10 ns bound on `scan_en` in `signoff/pending`. Setup
-  +21.02 ps and hold +4.67 ps at sign-off; its figures are recorded in
+- A0 (run 41, rebuilt byte for byte in run 42) ends `SIGNOFF OPEN sdir: 28
+  passed; open: sdc`, the one open item being the shift mode's 10 ns bound on
+  `scan_en` in `signoff/pending`. Setup +21.02 ps, hold +4.67 ps; its figures
+  are recorded in `runs/signoff.csv` and run 42 compared them.
+- B0 (run 42) ends `SIGNOFF OPEN sdir_b0: 28 passed; open: sdc`. Setup
+  +6.68 ps, hold +5.06 ps, frozen against A0 passed; its figures are recorded
+  in `runs/signoff.csv`.
+- The agent-enable ECO (run 42, edit of commit 4e35327) ends `SIGNOFF OPEN
+  sdir_b0_eco: 28 passed; open: sdc`. Setup +4.45 ps, hold +3.78 ps; frozen
+  (no cell of B0 moved), equivalence with the incremental synthesis, the RTL
+  comparison and gate simulation passed. Its edit took 305 cells and its
+  repairs 422, routed in one pass; its figures are recorded in
   `runs/signoff.csv`.
-- B0 ends `SIGNOFF FAIL sdir_b0: 27 passed; failed: slack; open: sdc`. Setup
-  misses by 16.05 ps at SS on 3 of 25,143 endpoints, all from `acc1_cmp_ready`
-  into tracker clock gates; hold +5.00 ps. Every other check passed. Its
-  figures were written by the record check but are not committed, since they
-  are those of a failing layout.
-- The agent-enable ECO ends `SIGNOFF FAIL sdir_b0_eco: 27 passed; failed:
-  slack; open: sdc`, with B0's paths: setup -16.96 ps at SS on 5 of 25,310
-  endpoints, hold +3.84 ps. Frozen, equivalence with the incremental
-  synthesis, the RTL comparison and gate simulation passed. Its edit took
-  303 cells and its repairs 422, routed in one pass.
 
-No revision is signed off: every level stays open at least on the pending
-`sdc` item, and B0 misses setup. Release 1.2 (commit 7f5e48a) stays the
-delivered one, and the Targets table and the ECO figures below are of
-release 1.2's RTL unless they name run 41. On the bench the
+No revision is signed off: every level stays open on the pending `sdc` item,
+which only a change of the locked limits or constraints that meet the
+specification's 1 ns bound can close. Release 1.2 (commit 7f5e48a) stays the
+delivered one; the Targets table gives the current layout, and the ECO table
+below is of release 1.2's RTL unless it names run 42. On the bench the
 repaired RTL keeps 2 lookups a cycle on bank-spread traffic and the 6-cycle
 snoop hit, with 1.595 lookups a cycle on random banks and 1.79 with 5% misses;
 it adds 67 flip-flops. Its S is 10,117.3 um2, 48.70% of A0's core less the
@@ -149,22 +149,22 @@ shape equal (run 35). The incremental synthesis keeps the released
 synthesis's gates on every compare point and named net whose logic the patch
 keeps, and the patched synthesis's gates on the rest.
 
-| Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 34 (whole sign-off; run 33's database) |
-|---|---|---|---|
-| Setup slack, `func` at SS | +4.5 ps | +2.0 ps | +0.9 ps |
-| TNS | 0 | 0 | 0 |
-| Hold slack, worst (FF) | +3.1 ps | -1.35 ps | +2.6 ps |
-| Data slew, worst at SS | 0.282 ns | 0.378 ns | 0.293 ns |
-| Clock slew at TT, worst | 28.5 ps | 33.1 ps | 28.7 ps |
-| Port registers from the mean at SS | 45.6 ps | 46.1 ps | 46.2 ps |
-| Cells added, removed, moved | | 494, 64, 0 | 527, 64, 0 (463 new cells; the 64 are the renamed `r_targets` registers) |
-| Nets rerouted (sign-off's count) | | 1,078 | 1,116 |
-| Routed wire | 810,558 um | 821,721 um | 821,793 um |
-| Power, workload at TT | 138.76 mW | 138.90 mW | 138.90 mW |
-| Static IR drop, worst rail | 1.41% | 1.41% | 1.41% |
-| `r_targets` setup slack at SS | input 21.5 ps, output 299.3 ps | output 271.7 ps after the AND; enable copies 197.8 ps | output 243.3 ps; enable copies 196.5 ps |
-| Worst path through the new logic at SS | | | setup 72.3 ps (`init_busy` to an enable copy), hold 43.2 ps |
-| Directory scan chains | 1,445 or 1,446 flops | 1,455 or 1,456 flops | 1,455 or 1,456 flops |
+| Figure | B0, release 1.1 (run 32's rebuild) | ECO, run 32 (whole sign-off) | ECO, run 34 (whole sign-off; run 33's database) | ECO, run 42 (whole sign-off; on run 42's B0) |
+|---|---|---|---|---|
+| Setup slack, `func` at SS | +4.5 ps | +2.0 ps | +0.9 ps | +4.45 ps |
+| TNS | 0 | 0 | 0 | 0 |
+| Hold slack, worst (FF) | +3.1 ps | -1.35 ps | +2.6 ps | +3.78 ps |
+| Data slew, worst at SS | 0.282 ns | 0.378 ns | 0.293 ns | 0.296 ns |
+| Clock slew at TT, worst | 28.5 ps | 33.1 ps | 28.7 ps | 33.75 ps |
+| Port registers from the mean at SS | 45.6 ps | 46.1 ps | 46.2 ps | 37.0 ps |
+| Cells added, removed, moved | | 494, 64, 0 | 527, 64, 0 (463 new cells; the 64 are the renamed `r_targets` registers) | 486, 64, 0 |
+| Nets rerouted (sign-off's count) | | 1,078 | 1,116 | 1,033 |
+| Routed wire | 810,558 um | 821,721 um | 821,793 um | 818,574 um |
+| Power, workload at TT | 138.76 mW | 138.90 mW | 138.90 mW | 139.10 mW |
+| Static IR drop, worst rail | 1.41% | 1.41% | 1.41% | 1.41% |
+| `r_targets` setup slack at SS | input 21.5 ps, output 299.3 ps | output 271.7 ps after the AND; enable copies 197.8 ps | output 243.3 ps; enable copies 196.5 ps | input 33.2 ps, output 259.4 ps |
+| Worst path through the new logic at SS | | | setup 72.3 ps (`init_busy` to an enable copy), hold 43.2 ps | setup 96.0 ps (`init_busy` to an enable copy), hold 48.8 ps |
+| Directory scan chains | 1,445 or 1,446 flops | 1,455 or 1,456 flops | 1,455 or 1,456 flops | 1,463 or 1,464 flops |
 
 ## Building
 
