@@ -195,3 +195,27 @@ registers beyond 30 ps of the mean, worst 112.2 ps early, among them the new
 ``agent_enable`` registers (earliest at 345.6 ps against a mean of 457.8 ps).
 
 .. image:: images/layout_b0_eco_run42.png
+
+Repeat on the final commit
+--------------------------
+
+``make signoff`` of commit 1743986 in a clean checkout on the same build folder
+ended with status 0 in 64 min 44 s. It redid no stage but B0's clock slew route.
+That stage only copies its input when the clock slew stage made no edits,
+and its output keeps the input's date. It then ran the sign-off of all three
+levels with their recorded figures compared, and the project's own checks on
+each routed database:
+
+.. code-block:: text
+
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF OPEN sdir (not signed off): 28 passed; open: sdc; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF OPEN sdir_b0 (not signed off): 29 passed; open: sdc; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF OPEN sdir_b0_eco (not signed off): 29 passed; open: sdc; not applicable: antenna, rebuilt, levels, faults
+
+The B0 pin check passed on B0 and on the ECO. ``eco-cones`` passed too. The
+port skew reports gave the figures above: 0, 4 and 20 port registers beyond
+30 ps. Beside it, ``.ci/run`` in a clean clone with an empty HOME passed in
+16 min 51 s.

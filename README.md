@@ -58,6 +58,10 @@ commit a2545a2, and the agent-enable ECO with the edit of commit 4e35327:
   repairs 422, routed in one pass; its figures are recorded in
   `runs/signoff.csv`.
 
+`make signoff` of commit 1743986 in a clean checkout, on run 42's build folder,
+repeated the three sign-off runs with every recorded figure compared and ended
+with status 0 and these verdicts (run 42).
+
 No revision is signed off: every level stays open on the pending `sdc` item,
 which only a change of the locked limits or constraints that meet the
 specification's 1 ns bound can close. Release 1.2 (commit 7f5e48a) stays the
@@ -425,8 +429,9 @@ Known weaknesses:
   alone (`+case=N`).
 - CI meets its aim of 20 minutes only on the current machine: a clean clone
   with an empty HOME passed `.ci/run` in 17 min 17 s at commit 442a692, with
-  no other heavy job running, and in 20 min 12 s at commit 3298bb2 beside a
-  sign-off run. On the earlier machine it took 27 minutes idle
+  no other heavy job running, in 20 min 12 s at commit 3298bb2 beside a
+  sign-off run, and in 16 min 51 s at commit 1743986 beside two sign-off
+  runs. On the earlier machine it took 27 minutes idle
   (commit a143210) and 32 minutes beside an ECO route and a sign-off run
   (commit e88510e), since the locked A0 flow from synthesis to placement alone
   took about 20.5 minutes there.
