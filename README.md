@@ -48,13 +48,14 @@ commit a2545a2, and the agent-enable ECO with the edit of commit 4e35327:
   passed; open: sdc`, the one open item being the shift mode's 10 ns bound on
   `scan_en` in `signoff/pending`. Setup +21.02 ps, hold +4.67 ps; its figures
   are recorded in `runs/signoff.csv` and run 42 compared them.
-- B0 (run 42) ends `SIGNOFF OPEN sdir_b0: 28 passed; open: sdc`. Setup
-  +6.68 ps, hold +5.06 ps, frozen against A0 passed; its figures are recorded
-  in `runs/signoff.csv`.
+- B0 (run 42) ends `SIGNOFF OPEN sdir_b0: 29 passed; open: sdc` once its
+  recorded figures are compared. Setup +6.68 ps, hold +5.06 ps, frozen
+  against A0 passed; its figures are recorded in `runs/signoff.csv`.
 - The agent-enable ECO (run 42, edit of commit 4e35327) ends `SIGNOFF OPEN
-  sdir_b0_eco: 28 passed; open: sdc`. Setup +4.45 ps, hold +3.78 ps; frozen
-  (no cell of B0 moved), equivalence with the incremental synthesis, the RTL
-  comparison and gate simulation passed. Its edit took 305 cells and its
+  sdir_b0_eco: 29 passed; open: sdc` once its recorded figures are compared.
+  Setup +4.45 ps, hold +3.78 ps; frozen (no cell of B0 moved), equivalence
+  with the incremental synthesis, the RTL comparison and gate simulation
+  passed. Its edit took 305 cells and its
   repairs 422, routed in one pass; its figures are recorded in
   `runs/signoff.csv`.
 
